@@ -68,4 +68,9 @@ package tage_pkg;
     return addr[11:1] ^ addr[22:12] ^ tag_fold ^ {tag2_fold, 1'b0};
   endfunction
 
+  // Slot commands of the update engine
+  localparam logic [1:0] OP_NONE = 2'd0;
+  localparam logic [1:0] OP_INCREMENT = 2'd1;
+  localparam logic [1:0] OP_DECREMENT = 2'd2;
+
 endpackage
