@@ -134,10 +134,15 @@ Rules for the fetch unit
 
 * Send no request in the cycle of a redirect. One that comes is dropped with
   no response.
+* Send update packets only for retired blocks, which no later redirect can
+  remove from the history, in retirement order.
 * Offer a block's update packet within 64 lookups of the block's lookup.
   Past that, the update may train entries of another history.
-* Keep ``upd_valid`` and ``upd_data`` stable until the packet is taken.
-* Hold ``rst_n`` low for at least 2 cycles.
+* Keep ``upd_valid`` and ``upd_data`` stable until the packet is taken, or
+  until a reset. After a reset, offer no packet for a block looked up before
+  it, because the history it points to is cleared.
+* Hold ``rst_n`` low for at least 2 cycles. A request taken in cycle ``n``
+  is answered only when ``rst_n`` stays high up to cycle ``n + 3``.
 
 Requests that meet
 ------------------

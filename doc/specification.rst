@@ -222,7 +222,8 @@ other slots are left unchanged. Only enabled tables take part.
    the lowest otherwise. With one, it is taken. The new entry has the table's
    tag, a counter of 4 when the branch was taken and 3 when not, and a useful
    count of 0.
-#. With no candidate, the allocation fails.
+#. With no candidate, the allocation fails. A slot whose provider is table
+   ``NUM_TABLES`` does not allocate, and this is not a failure.
 
 When any slot of an update fails to allocate, the aging count increments.
 When it reaches the aging period, it returns to zero and the update also

@@ -55,21 +55,13 @@ module tage_history
   end
 
   // Rotate the ring to the redirect pointer
-  // The reversed ring rotated left by the pointer puts ring[ptr - 1 - j] at
-  // bit j, so the pointer bits drive the mux levels directly with no decrement.
-  logic [RING_BITS-1:0] rotate_stage [PTR_BITS+1];
   logic [WINDOW_BITS-1:0] rebuilt_window;
 
-  for (genvar i = 0; i < RING_BITS; i++) begin : g_reverse
-    assign rotate_stage[0][i] = ring[RING_BITS-1-i];
-  end
-
-  for (genvar s = 0; s < PTR_BITS; s++) begin : g_rotate
-    localparam int SHIFT = 1 << s;
-    assign rotate_stage[s+1] = rebuild_ptr[s] ? {rotate_stage[s][RING_BITS-1-SHIFT:0], rotate_stage[s][RING_BITS-1-:SHIFT]} : rotate_stage[s];
-  end
-
-  assign rebuilt_window = rotate_stage[PTR_BITS][WINDOW_BITS-1:0];
+  tage_ring_rotate u_rotate (
+    .ring(ring),
+    .pointer(rebuild_ptr),
+    .window(rebuilt_window)
+  );
 
   // Head and window
   logic state_clk;
@@ -115,8 +107,8 @@ module tage_history
     logic outgoing;
 
     // Rotate each fold and drop the outgoing bit
-    // The taken bit is left out here and XORed in last, so it stays two
-    // gates from the bank address.
+    // The taken bit is left out here and XORed in after the hash, which keeps
+    // it at the end of the index and tag logic.
     assign outgoing = window[LENGTH-1];
 
     always_comb begin

@@ -13,7 +13,7 @@ package tage_pkg;
   localparam int RING_BITS = 512;
   localparam int WINDOW_BITS = 256;
   localparam int MAX_TABLES = 12;
-  localparam int DEFAULT_NUM_TABLES = 10;
+  localparam int DEFAULT_NUM_TABLES = 8;
   localparam int TABLE_BITS = 4;
   localparam int PACKET_BITS = 72;
   localparam int QUEUE_DEPTH = 16;

@@ -103,22 +103,13 @@ module tage_update_engine
   end
 
   // Rotate the ring to the packet pointer at U0
-  // Shifting the doubled ring by ptr - 256 (ptr with bit 8 flipped) puts
-  // ring[ptr - 256 + i] at bit i, so window bit j is bit 255 - j.
-  logic [2*RING_BITS-1:0]  ring_twice;
-  logic [2*RING_BITS-1:0]  ring_shifted;
-  logic [PTR_BITS-1:0]     rotate_amount;
-  logic [WINDOW_BITS-1:0]  window_next;
+  logic [WINDOW_BITS-1:0] window_next;
 
-  assign ring_twice = {ring, ring};
-  assign rotate_amount = {~queue_data[49], queue_data[48:41]};
-  assign ring_shifted = ring_twice >> rotate_amount;
-
-  always_comb begin
-    for (int j = 0; j < WINDOW_BITS; j++) begin
-      window_next[j] = ring_shifted[WINDOW_BITS-1-j];
-    end
-  end
+  tage_ring_rotate u_rotate (
+    .ring(ring),
+    .pointer(queue_data[49:41]),
+    .window(window_next)
+  );
 
   logic u1_clk;
 
