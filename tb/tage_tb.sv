@@ -3,6 +3,8 @@
 
 module tage_tb;
 
+  localparam int TABLES = tage_pkg::DEFAULT_NUM_TABLES;
+  localparam int WINDOW_BITS = tage_pkg::WINDOW_BITS;
   localparam int RESPONSE_CYCLES = 5;
   localparam int SWEEP_CYCLES = tage_pkg::SWEEP_CYCLES;
   localparam int UPDATE_AGE_LIMIT = 64;
@@ -294,6 +296,11 @@ module tage_tb;
   endfunction
 
   // Packets
+  function automatic logic [71:0] block_packet(input int number, input logic [3:0] taken,
+                                               input logic [3:0] mispredict, input logic [3:0] base);
+    return update_packet(blocks[number % RECORDS].addr, blocks[number % RECORDS].ptr, 4'hF, taken, mispredict, base);
+  endfunction
+
   function automatic logic [71:0] update_packet(input logic [39:0] addr, input logic [8:0] ptr,
                                                 input logic [3:0] cond, input logic [3:0] taken,
                                                 input logic [3:0] mispredict, input logic [3:0] base);
@@ -469,6 +476,10 @@ module tage_tb;
     rst_n = (reset_left > 0) ? 1'b0 : 1'b1;
     if (reset_left > 0) reset_left--;
 
+    // Start a new epoch as soon as rst_n falls. A block looked up before the reset must
+    // not be offered in the release cycle, because its pointer is ahead of the cleared head.
+    if (!rst_n && low_cycles == 0) epoch++;
+
     // Choose the lookup or redirect
     req_valid = 1'b0;
     req_addr = random_address();
@@ -595,7 +606,6 @@ module tage_tb;
     end else if (low_cycles > 0) begin
       release_cycle = cycle;
       sweep_end_cycle = cycle + SWEEP_CYCLES;
-      epoch++;
       low_cycles = 0;
       taken_since_reset = 0;
       done_at_release = updates_done + configs_done;
@@ -771,6 +781,27 @@ module tage_tb;
     lookup_block(addr, taken, number);
     wait_response(number);
   endtask
+
+  task automatic relookup(input logic [8:0] start_head, input logic [39:0] addr, output int number);
+    redirect_to(start_head);
+    lookup_and_wait(addr, 1'b1, number);
+  endtask
+
+  function automatic logic [3:0] slots_with_provider(input int number, input logic [3:0] table_number);
+    logic [3:0] slots;
+    for (int s = 0; s < 4; s++) slots[s] = provider_of(blocks[number % RECORDS].pred, s) == table_number;
+    return slots;
+  endfunction
+
+  function automatic logic [3:0] weak_slots(input int number, input logic [3:0] table_number, input logic direction);
+    logic [47:0] pred;
+    logic [3:0] slots;
+    pred = blocks[number % RECORDS].pred;
+    for (int s = 0; s < 4; s++) begin
+      slots[s] = provider_of(pred, s) == table_number && pred[12 * s] == direction && pred[12 * s + 1];
+    end
+    return slots;
+  endfunction
 
   task automatic wait_sent();
     int limit;
@@ -965,11 +996,58 @@ module tage_tb;
     run_cycles(400);
   endtask
 
+  // Words of the last update before a reset
+  // The update ages the neighbour's useful entries in every table at once. The history
+  // is zero after each reset, so the neighbour has the same indices on both sides of it.
+  task automatic last_update_before_reset();
+    logic [39:0] addr;
+    logic [39:0] neighbour;
+    int neighbour_number;
+    int number;
+
+    addr = 40'h0_4D3A8;
+    neighbour = addr ^ index_neighbour(32);
+    lookup_and_wait(neighbour, 1'b0, neighbour_number);
+    lookup_and_wait(addr, 1'b0, number);
+
+    // Give the neighbour a useful entry in every table, then fail and age all of them
+    for (int t = 0; t < TABLES; t++) begin
+      send_queue.push_back(config_packet(12'd1 << t, 8'd0));
+      send_queue.push_back(block_packet(neighbour_number, 4'hF, 4'hF, 4'h0));
+      send_queue.push_back(block_packet(neighbour_number, 4'hF, 4'h0, 4'h0));
+    end
+    send_queue.push_back(config_packet(ALL_TABLES, 8'd1));
+    send_queue.push_back(block_packet(number, 4'hF, 4'hF, 4'h0));
+    wait_idle();
+    lookup_and_wait(neighbour, 1'b0, number);
+    $display("cycle %0d: neighbour provider %0d before the reset", cycle, provider_of(blocks[number % RECORDS].pred, 0));
+
+    // Look the neighbour up and update it again after the sweep
+    reset_left = 2;
+    run_cycles(2);
+    run_through_sweep();
+    lookup_and_wait(neighbour, 1'b0, number);
+    if (slots_with_provider(number, 4'd0) != 4'hF) begin
+      check_failed("a word written before the reset returned after the sweep");
+    end
+    send_queue.push_back(block_packet(number, 4'hF, 4'hF, 4'h0));
+    wait_idle();
+    lookup_and_wait(neighbour, 1'b0, number);
+    $display("cycle %0d: neighbour allocated in tables %0d %0d %0d %0d after the reset", cycle,
+             provider_of(blocks[number % RECORDS].pred, 0), provider_of(blocks[number % RECORDS].pred, 1),
+             provider_of(blocks[number % RECORDS].pred, 2), provider_of(blocks[number % RECORDS].pred, 3));
+  endtask
+
   task automatic run_reset();
     set_program();
     traffic_defaults();
+    source = SOURCE_NONE;
+    update_auto = 1'b0;
     apply_reset(4);
     run_through_sweep();
+    $display("cycle %0d: last update before a reset", cycle);
+    last_update_before_reset();
+    traffic_defaults();
     reset_in_traffic(0);
     reset_in_traffic(1);
     drain_and_check();
@@ -1020,6 +1098,274 @@ module tage_tb;
              provider_of(blocks[number % RECORDS].pred, 2), provider_of(blocks[number % RECORDS].pred, 3));
   endtask
 
+  // Hits in every table, the lower ones against the top two
+  // Only the next-highest hit may decide the top provider's useful count, so the
+  // neighbour must then replace the block in every slot of the top table.
+  task automatic alternate_below_provider();
+    logic [39:0] addr [2];
+    logic [39:0] neighbour [2];
+    logic [3:0] lower [2];
+    logic [8:0] start_head;
+    logic [8:0] ptr;
+    int number;
+
+    addr[0] = 40'h0_4B1D6;
+    addr[1] = 40'h0_93A48;
+    lower[0] = 4'b0011;
+    lower[1] = 4'b1100;
+    for (int b = 0; b < 2; b++) neighbour[b] = addr[b] ^ index_neighbour(1);
+    start_head = bench_head;
+    for (int b = 0; b < 2; b++) begin
+      relookup(start_head, addr[b], number);
+      relookup(start_head, neighbour[b], number);
+    end
+    ptr = blocks[number % RECORDS].ptr;
+
+    // Allocate the lower tables in turn
+    for (int t = 1; t <= TABLES - 2; t++) begin
+      send_queue.push_back(config_packet(12'((1 << t) - 1), 8'd0));
+      for (int b = 0; b < 2; b++) send_queue.push_back(update_packet(addr[b], ptr, 4'hF, lower[b], 4'hF, 4'h0));
+    end
+
+    // Strengthen the highest lower table, then allocate the top two the other way
+    for (int b = 0; b < 2; b++) send_queue.push_back(update_packet(addr[b], ptr, 4'hF, lower[b], 4'h0, 4'h0));
+    send_queue.push_back(config_packet(12'((1 << (TABLES - 1)) - 1), 8'd0));
+    for (int b = 0; b < 2; b++) send_queue.push_back(update_packet(addr[b], ptr, 4'hF, ~lower[b], 4'hF, 4'h0));
+    send_queue.push_back(config_packet(12'((1 << TABLES) - 1), 8'd0));
+    for (int b = 0; b < 2; b++) send_queue.push_back(update_packet(addr[b], ptr, 4'hF, ~lower[b], 4'hF, 4'h0));
+
+    // Train the provider where it agrees with its alternate
+    for (int b = 0; b < 2; b++) send_queue.push_back(update_packet(addr[b], ptr, 4'hF, ~lower[b], 4'h0, 4'h0));
+    wait_idle();
+    for (int b = 0; b < 2; b++) begin
+      relookup(start_head, addr[b], number);
+      $display("cycle %0d: block %h providers %b in table %0d, alternates %0d %0d %0d %0d", cycle, addr[b],
+               slots_with_provider(number, 4'(TABLES)), TABLES,
+               alternate_of(blocks[number % RECORDS].pred, 0), alternate_of(blocks[number % RECORDS].pred, 1),
+               alternate_of(blocks[number % RECORDS].pred, 2), alternate_of(blocks[number % RECORDS].pred, 3));
+      if (slots_with_provider(number, 4'(TABLES)) != 4'hF) check_failed("the chain of hits was not built");
+    end
+
+    // Allocate the neighbours in the top table alone
+    send_queue.push_back(config_packet(12'd1 << (TABLES - 1), 8'd0));
+    for (int b = 0; b < 2; b++) send_queue.push_back(update_packet(neighbour[b], ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+    wait_idle();
+    for (int b = 0; b < 2; b++) begin
+      relookup(start_head, neighbour[b], number);
+      $display("cycle %0d: neighbour %h allocated in slots %b", cycle, neighbour[b], slots_with_provider(number, 4'(TABLES)));
+      if (slots_with_provider(number, 4'(TABLES)) != 4'hF) begin
+        check_failed($sformatf("neighbour %h did not replace the block in every slot", neighbour[b]));
+      end
+    end
+    send_queue.push_back(config_packet(ALL_TABLES, AGING_RESET));
+    wait_idle();
+  endtask
+
+  // Aging in one table at a time
+  // Updates that do not fail, and aging with no table enabled, must leave the
+  // neighbour's useful entries alone. Aging then clears them in the failed slots only.
+  task automatic aging_per_table();
+    logic [39:0] addr;
+    logic [39:0] neighbour;
+    logic [8:0] start_head;
+    logic [8:0] ptr;
+    logic [11:0] mask;
+    logic [3:0] failing;
+    int number;
+
+    addr = 40'h0_2C6B4;
+    neighbour = addr ^ index_neighbour(2);
+    start_head = bench_head;
+    relookup(start_head, neighbour, number);
+    relookup(start_head, addr, number);
+    ptr = blocks[number % RECORDS].ptr;
+
+    for (int t = 0; t < TABLES; t++) begin
+      mask = 12'd1 << t;
+
+      // Raise the neighbour's useful count, then fail without aging the table
+      send_queue.push_back(config_packet(mask, 8'd0));
+      send_queue.push_back(update_packet(neighbour, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+      send_queue.push_back(update_packet(neighbour, ptr, 4'hF, 4'hF, 4'h0, 4'h0));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'h0, 4'h0));
+      send_queue.push_back(config_packet(12'h000, 8'd1));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+      send_queue.push_back(config_packet(mask, 8'd0));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+      wait_idle();
+      relookup(start_head, addr, number);
+      if (slots_with_provider(number, 4'd0) != 4'hF) begin
+        check_failed($sformatf("table %0d allocated over a useful entry", t + 1));
+      end
+
+      // Age half the slots in each pass, then allocate with aging off
+      failing = t[0] ? 4'b1010 : 4'b0101;
+      for (int pass = 0; pass < 2; pass++) begin
+        send_queue.push_back(config_packet(mask, 8'd1));
+        send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, failing, 4'h0));
+        send_queue.push_back(config_packet(mask, 8'd0));
+        send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+        wait_idle();
+        relookup(start_head, addr, number);
+        $display("cycle %0d: table %0d holds the block in slots %b after aging slots %b", cycle, t + 1,
+                 slots_with_provider(number, 4'(t + 1)), failing);
+        if (slots_with_provider(number, 4'(t + 1)) != (pass == 0 ? failing : 4'hF)) begin
+          check_failed($sformatf("aging in table %0d left the block in slots %b", t + 1,
+                                 slots_with_provider(number, 4'(t + 1))));
+        end
+        failing = ~failing;
+      end
+      relookup(start_head, neighbour, number);
+    end
+    send_queue.push_back(config_packet(ALL_TABLES, AGING_RESET));
+    wait_idle();
+  endtask
+
+  // Mispredicted top-table provider
+  // With an aging period of 2, a top provider counted as a failed allocation would make
+  // the next real failure age the neighbour's useful entries.
+  task automatic top_provider_no_failure();
+    logic [39:0] addr;
+    logic [39:0] neighbour;
+    logic [39:0] provider_addr;
+    logic [11:0] top;
+    logic [8:0] start_head;
+    logic [8:0] ptr;
+    int number;
+
+    addr = 40'h0_3F29C;
+    neighbour = addr ^ index_neighbour(16);
+    provider_addr = addr + 40'd12;
+    top = 12'd1 << (TABLES - 1);
+    start_head = bench_head;
+    relookup(start_head, neighbour, number);
+    relookup(start_head, provider_addr, number);
+    relookup(start_head, addr, number);
+    ptr = blocks[number % RECORDS].ptr;
+
+    // Give the neighbour useful entries and the provider block its own
+    send_queue.push_back(config_packet(top, 8'd0));
+    send_queue.push_back(update_packet(neighbour, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+    send_queue.push_back(update_packet(neighbour, ptr, 4'hF, 4'hF, 4'h0, 4'h0));
+    send_queue.push_back(update_packet(provider_addr, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+
+    // Mispredict the top provider, then fail once
+    send_queue.push_back(config_packet(top, 8'd2));
+    send_queue.push_back(update_packet(provider_addr, ptr, 4'hF, 4'h0, 4'hF, 4'h0));
+    send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+    send_queue.push_back(config_packet(top, 8'd0));
+    send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+    wait_idle();
+    relookup(start_head, addr, number);
+    if (slots_with_provider(number, 4'd0) != 4'hF) begin
+      check_failed("a mispredicted top-table provider counted as a failed allocation");
+    end
+    relookup(start_head, provider_addr, number);
+    $display("cycle %0d: top-table provider mispredicted in slots %b without aging", cycle,
+             slots_with_provider(number, 4'(TABLES)));
+    send_queue.push_back(config_packet(ALL_TABLES, AGING_RESET));
+    wait_idle();
+  endtask
+
+  // Counter and useful limits in one table at a time
+  task automatic limits_per_table();
+    logic [39:0] addr;
+    logic [39:0] neighbour;
+    logic [8:0] start_head;
+    logic [8:0] ptr;
+    int number;
+
+    addr = 40'h0_71C4A;
+    neighbour = addr ^ index_neighbour(4);
+    start_head = bench_head;
+    relookup(start_head, neighbour, number);
+    relookup(start_head, addr, number);
+    ptr = blocks[number % RECORDS].ptr;
+
+    for (int t = 0; t < TABLES; t++) begin
+
+      // Allocate not taken, saturate at 0, climb back to 3
+      send_queue.push_back(config_packet(12'd1 << t, 8'd0));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'h0, 4'hF, 4'h0));
+      repeat (4) send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'h0, 4'h0, 4'h0));
+      repeat (3) send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'h0, 4'h0));
+      wait_idle();
+      relookup(start_head, addr, number);
+      if (weak_slots(number, 4'(t + 1), 1'b0) != 4'hF) begin
+        check_failed($sformatf("table %0d counter did not return to 3 from 0", t + 1));
+      end
+
+      // Saturate at 7 and at useful 3, then come back to 4 and useful 1
+      // The last wrong update agrees with its base direction, so it keeps the useful count.
+      repeat (5) send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'h0, 4'h0));
+      repeat (2) send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'h0, 4'h0, 4'h0));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'h0, 4'h0, 4'hF));
+      wait_idle();
+      relookup(start_head, addr, number);
+      if (weak_slots(number, 4'(t + 1), 1'b1) != 4'hF) begin
+        check_failed($sformatf("table %0d counter did not return to 4 from 7", t + 1));
+      end
+
+      // Keep the neighbour out at useful 1, then let it in at 0
+      send_queue.push_back(update_packet(neighbour, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+      wait_idle();
+      relookup(start_head, neighbour, number);
+      if (slots_with_provider(number, 4'd0) != 4'hF) begin
+        check_failed($sformatf("table %0d lost a useful count of 1", t + 1));
+      end
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'h0, 4'h0, 4'h0));
+      send_queue.push_back(update_packet(neighbour, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+      wait_idle();
+      relookup(start_head, neighbour, number);
+      if (slots_with_provider(number, 4'(t + 1)) != 4'hF) begin
+        check_failed($sformatf("table %0d kept a useful count after three wrong predictions", t + 1));
+      end
+    end
+    $display("cycle %0d: counter and useful limits checked in %0d tables", cycle, TABLES);
+    send_queue.push_back(config_packet(ALL_TABLES, AGING_RESET));
+    wait_idle();
+  endtask
+
+  // Top-table provider over a lower entry that predicts taken
+  // The provider is right against its taken alternate and gains a useful count, so the
+  // neighbour must not allocate.
+  task automatic provider_over_taken_entry();
+    logic [39:0] addr;
+    logic [39:0] neighbour;
+    logic [11:0] top;
+    logic [8:0] start_head;
+    logic [8:0] ptr;
+    int number;
+
+    top = 12'd1 << (TABLES - 1);
+    start_head = bench_head;
+    for (int t = 0; t < TABLES - 1; t++) begin
+      addr = 40'h0_A5E12 + 40'(t * 10);
+      neighbour = addr ^ index_neighbour(8);
+      relookup(start_head, neighbour, number);
+      relookup(start_head, addr, number);
+      ptr = blocks[number % RECORDS].ptr;
+
+      // Place a taken entry in table t + 1 under a not-taken provider
+      send_queue.push_back(config_packet(12'd1 << t, 8'd0));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'hF, 4'h0, 4'h0));
+      send_queue.push_back(config_packet((12'd1 << t) | top, 8'd0));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'h0, 4'hF, 4'h0));
+      send_queue.push_back(update_packet(addr, ptr, 4'hF, 4'h0, 4'h0, 4'h0));
+      send_queue.push_back(config_packet(top, 8'd0));
+      send_queue.push_back(update_packet(neighbour, ptr, 4'hF, 4'hF, 4'hF, 4'h0));
+      wait_idle();
+      relookup(start_head, neighbour, number);
+      if (slots_with_provider(number, 4'd0) != 4'hF) begin
+        check_failed($sformatf("provider over table %0d gained no useful count", t + 1));
+      end
+    end
+    $display("cycle %0d: top-table provider checked over %0d lower tables", cycle, TABLES - 1);
+    send_queue.push_back(config_packet(ALL_TABLES, AGING_RESET));
+    wait_idle();
+  endtask
+
   task automatic run_config();
     set_program();
     traffic_defaults();
@@ -1027,6 +1373,16 @@ module tage_tb;
     update_auto = 1'b0;
     apply_reset(4);
     run_through_sweep();
+    $display("cycle %0d: alternate below the provider", cycle);
+    alternate_below_provider();
+    $display("cycle %0d: aging in one table at a time", cycle);
+    aging_per_table();
+    $display("cycle %0d: mispredicted top-table provider", cycle);
+    top_provider_no_failure();
+    $display("cycle %0d: counter and useful limits", cycle);
+    limits_per_table();
+    $display("cycle %0d: provider over a taken entry", cycle);
+    provider_over_taken_entry();
     disable_behind_update(0, 40'h0_5A5A4);
     disable_behind_update(20, 40'h0_C3C37);
 
@@ -1215,6 +1571,61 @@ module tage_tb;
     $display("cycle %0d: even loop done, %0d stall cycles, %0d stolen lookups", cycle, stall_cycles, stolen_lookups);
   endtask
 
+  // Update reads against buffered words of the other side
+  // After 256 not-taken lookups every fold is zero, so a block keeps its index and tag in
+  // any later not-taken lookup. Lookups of the even blocks then hold their words in the
+  // write buffer while the odd blocks read side 1 at the same indices.
+  task automatic other_side_in_buffer();
+    logic [39:0] even [4];
+    logic [39:0] addr [8];
+    logic [3:0] taken [8];
+    logic [8:0] ptr [8];
+    int number;
+
+    // Use tags 555, 2AA, 7F0 and 00F, so that every tag bit is 0 in one word and 1 in another
+    even = '{40'h0_5DA10, 40'h0_5D5EE, 40'h0_5DF5A, 40'h0_5D0A4};
+    for (int k = 0; k < 8; k++) begin
+      addr[k] = even[k / 2] | 40'(k % 2);
+      taken[k] = (k % 4 < 2) ? 4'b0101 : 4'b1010;
+    end
+    repeat (WINDOW_BITS) lookup_block(40'h0_E4470, 1'b0, number);
+
+    for (int t = 0; t < TABLES; t++) begin
+      for (int k = 0; k < 8; k++) begin
+        lookup_block(addr[k], 1'b0, number);
+        ptr[k] = blocks[number % RECORDS].ptr;
+      end
+      send_queue.push_back(config_packet(12'd1 << t, 8'd0));
+      wait_idle();
+
+      // Keep side 0 busy from the even updates to well past the odd ones
+      for (int k = 0; k < 8; k += 2) send_queue.push_back(update_packet(addr[k], ptr[k], 4'hF, taken[k], 4'hF, 4'h0));
+      for (int i = 0; i < 16; i++) lookup_block(addr[2 * (i % 4)], 1'b0, number);
+      for (int k = 1; k < 8; k += 2) send_queue.push_back(update_packet(addr[k], ptr[k], 4'hF, taken[k], 4'hF, 4'h0));
+      for (int i = 0; i < 40; i++) lookup_block(addr[2 * (i % 4)], 1'b0, number);
+
+      // Merge two more words of each even block while it is being looked up
+      for (int k = 0; k < 8; k += 2) begin
+        lookup_block(addr[k], 1'b0, number);
+        send_queue.push_back(update_packet(addr[k], blocks[number % RECORDS].ptr, 4'hF, ~taken[k], 4'h0, 4'h0));
+        send_queue.push_back(update_packet(addr[k], blocks[number % RECORDS].ptr, 4'hF, taken[k], 4'h0, 4'h0));
+        repeat (14) lookup_block(addr[k], 1'b0, number);
+      end
+      wait_idle();
+
+      // Expect a new entry for every block
+      for (int k = 0; k < 8; k++) begin
+        lookup_and_wait(addr[k], 1'b0, number);
+        if (weak_slots(number, 4'(t + 1), 1'b1) != taken[k] || weak_slots(number, 4'(t + 1), 1'b0) != ~taken[k]) begin
+          check_failed($sformatf("block %h missed its entry in table %0d", addr[k], t + 1));
+        end
+      end
+    end
+    $display("cycle %0d: odd blocks read their own side in every table, %0d stolen lookups", cycle, stolen_lookups);
+    send_queue.push_back(config_packet(ALL_TABLES, AGING_RESET));
+    wait_idle();
+  endtask
+
   task automatic run_directed();
     int stolen_before;
     traffic_defaults();
@@ -1229,6 +1640,8 @@ module tage_tb;
     base_direction_pair();
     $display("cycle %0d: back-to-back updates of one word", cycle);
     same_word_updates();
+    $display("cycle %0d: buffered words of the other side", cycle);
+    other_side_in_buffer();
 
     // Fill the write buffers of one side
     $display("cycle %0d: full write buffer", cycle);
