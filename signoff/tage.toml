@@ -3,9 +3,9 @@ include = "signoff/tage.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/tage.v"
-odb = "build/final/tage.odb"
-gds = "build/final/tage.gds"
+synth = "build/flow/synth/results/asap7/tage/base/1_2_yosys.v"
+odb = "build/flow/pd/6_final.odb"
+gds = "build/flow/pd/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,91 @@
+# tage: clock tree, routing and final views, after `make place`.
+#
+#   make cts             clock tree, repair, hold              build/flow/pd/4_cts.odb
+#   make route           global and detailed route, fill       build/flow/pd/5_route.odb
+#   make final           final database, netlist, SDC, GDS     build/flow/pd/6_final.*
+#   make clock-report    skew, insertion, port spread, slew    build/flow/pd/clock_report.rpt
+#   make clock-report-bad  the clock report seen failing on tests/cases/clock/
+#
+# Included by the top-level Makefile, whose variables and run_or it uses.
+
+CTS_DB      := $(PD)/4_cts.odb
+ROUTE_DB    := $(PD)/5_route.odb
+FINAL_DB    := $(PD)/6_final.odb
+FINAL_GDS   := $(PD)/6_final.gds
+CLOCK_RPT   := $(PD)/clock_report.rpt
+SIGNOFF_DIR := build/final
+
+CTS_TCL     := $(SCRIPTS)/cts.tcl
+ROUTE_TCL   := $(SCRIPTS)/route.tcl
+FINAL_TCL   := $(SCRIPTS)/finish.tcl $(SCRIPTS)/layout_image.py
+CLOCK_TCL   := $(SCRIPTS)/clock_report.tcl
+MODES       := func shift
+CORNERS     := slow fast
+
+# Each stage's wall time and peak memory go to its .time file.
+TIMED       := /usr/bin/time -f "elapsed %e s, peak %M kB"
+
+.PHONY: cts route final clock-report clock-report-bad
+
+cts: place
+	@$(STAGE) cts $(STAMPS)/cts $(CTS_DB) "$(TOOLS_KEY)" \
+	    $(PLACE_DB) constraints/func.sdc $(COMMON_TCL) $(CTS_TCL) -- \
+	    bash -c '$(OR_ENV) IN_DB=$(PLACE_DB) OUT_DB=$(CTS_DB) REPORT=$(PD)/4_cts.rpt \
+	        TIMING=$(PD)/4_cts_timing.rpt SDC=constraints/func.sdc \
+	        $(TIMED) -o $(PD)/4_cts.time $(call run_or,$(CTS_TCL),$(PD)/4_cts.log)'
+	@cat $(PD)/4_cts.rpt
+
+route: cts
+	@$(STAGE) route $(STAMPS)/route $(ROUTE_DB) "$(TOOLS_KEY)" \
+	    $(CTS_DB) constraints/func.sdc $(COMMON_TCL) $(ROUTE_TCL) -- \
+	    bash -c '$(OR_ENV) IN_DB=$(CTS_DB) OUT_DB=$(ROUTE_DB) REPORT=$(PD)/5_route.rpt \
+	        TIMING=$(PD)/5_route_timing.rpt SDC=constraints/func.sdc \
+	        $(TIMED) -o $(PD)/5_route.time $(call run_or,$(ROUTE_TCL),$(PD)/5_route.log)'
+	@cat $(PD)/5_route.rpt
+
+# The sign-off configuration reads its copies under build/final.
+final: route
+	@$(STAGE) final $(STAMPS)/final $(FINAL_GDS) "$(TOOLS_KEY) $(shell klayout -v 2>/dev/null)" \
+	    $(ROUTE_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
+	    bash -c '$(OR_ENV) IN_DB=$(ROUTE_DB) OUT_DB=$(FINAL_DB) REPORT=$(PD)/6_final.rpt \
+	        TIMING=$(PD)/6_final_timing.rpt SDC=constraints/func.sdc \
+	        $(TIMED) -o $(PD)/6_final.time $(call run_or,$(SCRIPTS)/finish.tcl,$(PD)/6_final.log)'
+	@mkdir -p $(SIGNOFF_DIR)
+	@cp $(FINAL_DB) $(SIGNOFF_DIR)/tage.odb
+	@cp $(FINAL_GDS) $(SIGNOFF_DIR)/tage.gds
+	@cat $(PD)/6_final.rpt
+
+# One session for each mode and corner, on the extracted final block.
+clock-report: final
+	@$(STAGE) clock-report $(STAMPS)/clock-report $(CLOCK_RPT) "$(TOOLS_KEY)" \
+	    $(FINAL_DB) $(PD)/6_final.spef constraints/func.sdc constraints/shift.sdc \
+	    $(COMMON_TCL) $(CLOCK_TCL) -- \
+	    bash -c 'rm -f $(CLOCK_RPT).part; status=0; \
+	        for mode in $(MODES); do for corner in $(CORNERS); do \
+	            echo "clock-report: $$mode $$corner"; \
+	            $(OR_ENV) IN_DB=$(FINAL_DB) SPEF=$(PD)/6_final.spef MODE=$$mode CORNER=$$corner \
+	                SDC=constraints/$$mode.sdc REPORT=$(PD)/clock_$${mode}_$$corner.rpt \
+	                $(OR_RUN) $(CLOCK_TCL) > $(PD)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	            grep -E "^(PASS|FAIL)" $(PD)/clock_$${mode}_$$corner.log || true; \
+	            cat $(PD)/clock_$${mode}_$$corner.rpt >> $(CLOCK_RPT).part 2>/dev/null || status=1; \
+	        done; done; \
+	        if [[ $$status -ne 0 ]]; then echo "clock-report: a check failed or did not run"; exit 1; fi; \
+	        mv $(CLOCK_RPT).part $(CLOCK_RPT)'
+
+# Each case under tests/cases/clock/ must make the report fail on the check
+# named on its 'expect:' line.
+clock-report-bad:
+	@for case in tests/cases/clock/*.tcl; do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if [[ -z $$expect ]]; then echo "$$case: no expect line"; exit 1; fi; \
+	    set +e; \
+	    $(OR_ENV) IN_DB=$(CTS_DB) MODE=func CORNER=slow SDC=constraints/func.sdc \
+	        REPORT=$(PD)/clock_bad.rpt CLOCK_CASE=$$case \
+	        $(OR_RUN) $(CLOCK_TCL) > $(PD)/clock_bad.log 2>&1; \
+	    rc=$$?; set -e; \
+	    grep -E '^FAIL' $(PD)/clock_bad.log || true; \
+	    if [[ $$rc -eq 0 ]]; then echo "$$case: the clock report passed a bad input"; exit 1; fi; \
+	    if ! grep -q "^FAIL $$expect" $(PD)/clock_bad.log; then \
+	        echo "$$case: the clock report failed, but not on $$expect"; exit 1; fi; \
+	    echo "$$case: failed on $$expect, as it must"; \
+	done

@@ -1,0 +1,268 @@
+# Clock tree report, one mode and one corner
+
+source $::env(REPO_ROOT)/flow/scripts/common.tcl
+
+set in_db [::flow::env IN_DB]
+set mode [::flow::env MODE]
+set corner [::flow::env CORNER]
+set sdc [::flow::env SDC]
+set report [::flow::env REPORT]
+
+# Load one corner only
+# With both corners in one session a pin's arrival is the worst of the two,
+# so each corner gets a session of its own, as at sign-off.
+set_thread_count $::cfg::threads
+::flow::read_physical_libs
+source $::flow::platform/liberty_suppressions.tcl
+suppress_message STA 1140
+foreach lib [::flow::stdcell_libs [dict get {slow SS fast FF} $corner]] {
+    read_liberty $lib
+}
+read_liberty [::flow::macro_lib]
+read_db $in_db
+::flow::set_parasitics
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+    set parasitics placement
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
+    puts "clock_report: case $::env(CLOCK_CASE)"
+    source $::env(CLOCK_CASE)
+}
+
+set block [::flow::block]
+set results {}
+set failed 0
+proc result {key value} {
+    upvar #0 results results
+    dict set results $key $value
+    puts [format "clock_report: %-30s %s" $key $value]
+}
+proc check {name ok detail} {
+    upvar #0 failed failed
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failed
+    }
+}
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc sta_pin {iterm} {
+    return [sta::find_pin "[::flow::plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+}
+
+# Midway between the early and the late rise arrival, in ps; empty where
+# the clock does not reach (a stopped gate).
+proc arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
+        return ""
+    }
+    return [expr {($late + $early) / 2.0}]
+}
+
+proc stats {values} {
+    set n [llength $values]
+    set sum [tcl::mathop::+ 0.0 {*}$values]
+    return [list $n [expr {$sum / $n}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Collect register and SRAM arrivals
+set register_arrival {}
+set sram_arrival {}
+set stopped 0
+foreach inst [$block getInsts] {
+    if {[is_register $inst]} {
+        set time [arrival [sta_pin [$inst findITerm CLK]]]
+        if {$time eq ""} { incr stopped; continue }
+        dict set register_arrival [$inst getName] $time
+    } elseif {[llength [::flow::sram_slot $inst]]} {
+        set time [arrival [sta_pin [$inst findITerm clk]]]
+        if {$time ne ""} { dict set sram_arrival [$inst getName] $time }
+    }
+}
+if {![dict size $register_arrival]} {
+    ::flow::fail "no register has a propagated clock arrival"
+}
+
+# Report skew and insertion delay at the registers
+lassign [stats [dict values $register_arrival]] count mean low high
+set register_mean $mean
+result parasitics $parasitics
+result registers $count
+result registers_unclocked $stopped
+result insertion_mean_ps [format %.1f $mean]
+result insertion_min_ps [format %.1f $low]
+result insertion_max_ps [format %.1f $high]
+result register_skew_ps [format %.1f [expr {$high - $low}]]
+
+if {[dict size $sram_arrival]} {
+    lassign [stats [dict values $sram_arrival]] count mean low high
+    result srams_clocked $count
+    result sram_arrival_min_ps [format %.1f $low]
+    result sram_arrival_max_ps [format %.1f $high]
+    result sram_offset_from_registers_ps [format %+.1f [expr {$mean - $register_mean}]]
+} else {
+    result srams_clocked 0
+}
+
+# Find the north-edge port registers
+# Registers that a north port reaches through buffers and inverters only.
+set port_registers {}
+set port_count 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(upd|req|redir|rsp)_} [$bterm getName]]} continue
+    incr port_count
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$bterm getIoType] eq "INPUT"} {
+                if {![$iterm isInputSignal]} continue
+                if {[is_register $inst]} {
+                    dict set port_registers [$inst getName] [$bterm getName]
+                } elseif {[is_repeater $inst]} {
+                    lappend nets [[$inst getFirstOutput] getNet]
+                }
+            } else {
+                if {![$iterm isOutputSignal]} continue
+                if {[is_register $inst]} {
+                    dict set port_registers [$inst getName] [$bterm getName]
+                } elseif {[is_repeater $inst]} {
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal]} { lappend nets [$input getNet] }
+                    }
+                }
+            }
+        }
+    }
+}
+
+# Report the spread at the port registers
+set port_limit [::flow::env PORT_SPREAD_LIMIT_PS 30]
+set port_times {}
+dict for {name port} $port_registers {
+    if {[dict exists $register_arrival $name]} {
+        lappend port_times [dict get $register_arrival $name]
+    }
+}
+result north_ports $port_count
+result ports_with_register [llength [lsort -unique [dict values $port_registers]]]
+result port_registers [llength $port_times]
+if {[llength $port_times]} {
+    lassign [stats $port_times] count mean low high
+    set deviation [expr {max($high - $mean, $mean - $low)}]
+    result port_arrival_mean_ps [format %.1f $mean]
+    result port_spread_ps [format %.1f [expr {$high - $low}]]
+    result port_deviation_ps [format %.1f $deviation]
+    result port_mean_from_registers_ps [format %+.1f [expr {$mean - $register_mean}]]
+    check port_spread [expr {$deviation <= $port_limit}] \
+        [format "port registers within %.1f ps of their mean (limit %s)" $deviation $port_limit]
+} else {
+    check port_spread 0 "no port register found"
+}
+
+# Walk the clock network from the clk port
+set tree_pins {}
+set seen {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend tree_pins $iterm
+        set inst [$iterm getInst]
+        if {[is_register $inst] || [::flow::is_macro $inst]} continue
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL"} {
+            lappend tree_pins $output
+            lappend nets [$output getNet]
+        }
+    }
+}
+result clock_tree_pins [llength $tree_pins]
+
+# Check the slew on the clock network
+# The limit is the SDC's clock-path max transition; CLOCK_SLEW_LIMIT_PS
+# replaces it.
+set worst_slew 0.0
+set worst_pin ""
+set slews {}
+foreach iterm $tree_pins {
+    set pin [sta_pin $iterm]
+    set slew [get_property $pin slew_max]
+    dict set slews [get_full_name $pin] $slew
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+result clock_slew_max_ps [format %.1f $worst_slew]
+result clock_slew_worst_pin $worst_pin
+
+set slew_limit ""
+set written [file rootname $report].sdc
+write_sdc -no_timestamp $written
+set fh [open $written]
+foreach line [split [read $fh] "\n"] {
+    if {[string match "set_max_transition*-clock_path*" $line]
+        && [regexp {\s(-?[0-9.]+)\s} $line -> value]} {
+        set slew_limit $value
+    }
+}
+close $fh
+file delete $written
+if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] && $::env(CLOCK_SLEW_LIMIT_PS) ne ""} {
+    set slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
+}
+if {$slew_limit eq ""} {
+    puts "clock_report: the SDC sets no clock-path slew limit, slew not checked"
+} else {
+    set over 0
+    dict for {name slew} $slews {
+        if {$slew > $slew_limit} {
+            incr over
+            if {$over <= 20} { puts [format "clock_report: slew %.1f ps at %s" $slew $name] }
+        }
+    }
+    result clock_slew_limit_ps $slew_limit
+    result clock_slew_over $over
+    check clock_slew [expr {$over == 0}] \
+        [format "%d of %d clock pins over %s ps (worst %.1f ps)" $over [llength $tree_pins] $slew_limit $worst_slew]
+}
+
+# Report slack
+foreach {key side} {setup max hold min} {
+    result ${key}_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+}
+
+set fh [open $report w]
+puts $fh "mode $mode, corner $corner, [file tail $in_db]"
+dict for {key value} $results { puts $fh [format "%-30s %s" $key $value] }
+close $fh
+report_clock_skew -setup -digits 1 >> $report
+report_clock_skew -hold -digits 1 >> $report
+
+if {$failed} {
+    puts "clock_report: $failed check(s) failed"
+    exit 1
+}

@@ -1,0 +1,202 @@
+# Clock tree stage
+
+source $::env(REPO_ROOT)/flow/scripts/common.tcl
+
+set in_db [::flow::env IN_DB]
+set out_db [::flow::env OUT_DB]
+set sdc [::flow::env SDC]
+set report [::flow::env REPORT]
+set timing [::flow::env TIMING]
+
+::flow::load_db $in_db
+read_sdc $sdc
+::flow::apply_dont_use
+::set_dont_use *_ASAP7_75t_SL
+set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
+    -clock $::cfg::min_clock_layer-$::cfg::max_signal_layer
+
+set block [::flow::block]
+set start_count [llength [$block getInsts]]
+
+# Place the root in the middle of the north band
+set core [$block getCoreArea]
+set band_bottom [$core yMin]
+foreach inst [::flow::srams] {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+}
+set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root_y [expr {($band_bottom + [$core yMax]) / 2}]
+
+set clk_net [[$block findBTerm clk] getNet]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+# The root is a cell outside the tree builder's buffer list: a clock buffer
+# of its own list on a net makes it skip that net as already built.
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clk_root_buf]
+[$root findITerm A] connect $clk_net
+[$root findITerm Y] connect $root_net
+$root setLocation [expr {$root_x - [[$root getMaster] getWidth] / 2}] $root_y
+$root setPlacementStatus PLACED
+detailed_placement
+$root setPlacementStatus FIRM
+puts [format "cts: root buffer at (%.2f, %.2f) um" \
+    [::flow::um [lindex [$root getLocation] 0]] [::flow::um [lindex [$root getLocation] 1]]]
+
+# Take the SRAM clock pins off the tree
+# The tree builder gives macro sinks a tree of their own, which clocked the
+# SRAMs well ahead of their flops. Their pins are hung back on their bank
+# gates once the register tree is built.
+set sram_clocks {}
+foreach inst [::flow::srams] {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
+# Upsize the bank gates
+# An ICGx1 drives the SRAM's 25 fF clock pin with 150 ps of delay and
+# 230 ps of slew. The bank gates alone become ICGx4; repair never picks a
+# gate, since ICG* stays barred.
+set bank_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach {iterm net} $sram_clocks {
+    [[$net getFirstOutput] getInst] swapMaster $bank_gate_master
+}
+
+# Build the tree
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
+
+# Reconnect the SRAM clock pins
+foreach {iterm net} $sram_clocks {
+    $iterm connect $net
+}
+
+# Re-read the constraints for the built tree
+set ::clock_tree_built 1
+source $sdc
+set_propagated_clock [all_clocks]
+
+# Delay the bank gates to the registers' arrival
+# A bank gate drives only its SRAM, so the tree builder clocks it as a leaf
+# and the SRAM fired up to 190 ps ahead of the flops, taking that time from
+# the gate's enable path. Buffers in front of each bank gate's clock pin
+# bring its SRAM to the flops' mean arrival at the slow corner.
+proc delay_clock_pin {iterm master} {
+    set block [::flow::block]
+    set index [incr ::gate_buffers]
+    set buffer [odb::dbInst_create $block $master bank_clock_delay_$index]
+    set net [odb::dbNet_create $block bank_clock_delay_$index]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+proc late_arrival {inst pin} {
+    return [get_property [sta::find_pin "[::flow::plain_name $inst]/$pin"] arrival_max_rise]
+}
+estimate_parasitics -placement
+set flop_times {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend flop_times [late_arrival $inst CLK]
+    }
+}
+set flop_mean [expr {[tcl::mathop::+ 0.0 {*}$flop_times] / [llength $flop_times]}]
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_step 25.0
+set gate_buffers 0
+for {set round 0} {$round < 16} {incr round} {
+    set inserted 0
+    foreach {iterm net} $sram_clocks {
+        set sram [$iterm getInst]
+        set gate [[$net getFirstOutput] getInst]
+        if {$flop_mean - [late_arrival $sram clk] > $delay_step / 2} {
+            delay_clock_pin [$gate findITerm CLK] $delay_cell
+            incr inserted
+        }
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+}
+set offsets {}
+foreach {iterm net} $sram_clocks {
+    lappend offsets [expr {[late_arrival [$iterm getInst] clk] - $flop_mean}]
+}
+puts [format "cts: %d buffers ahead of the bank gates, SRAMs %.1f to %+.1f ps from the flops' mean %.1f ps" \
+    $gate_buffers [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $flop_mean]
+
+detailed_placement
+
+
+# Repair on the propagated clock
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0
+
+# Repair hold with margin
+# The margin covers the few ps that a flat top sees worse. Setup is left
+# out of each hold move, because checking it costs a full required-time
+# update per endpoint (hours here); a setup pass follows instead.
+set hold_margin [::flow::env HOLD_MARGIN 5]
+set before_hold [llength [$block getInsts]]
+::flow::free_hold_cells
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setup_violations
+
+# Repair shift-mode hold
+# Functional mode holds scan_en at 0, so the chains are not timed above.
+# They get their own hold pass with both test inputs at 1, then functional
+# mode is restored.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set hold_cells [expr {[llength [$block getInsts]] - $before_hold}]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0
+
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# Write the stage results
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set fig [dict create]
+dict set fig root_xy_um [format "%.2f %.2f" [::flow::um [lindex [$root getLocation] 0]] [::flow::um [lindex [$root getLocation] 1]]]
+dict set fig cells_added [expr {[llength [$block getInsts]] - $start_count}]
+dict set fig hold_cells_added $hold_cells
+dict set fig setup_wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+dict set fig setup_tns_slow_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+dict set fig hold_wns_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+dict set fig hold_wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]
+dict set fig hold_tns_fast_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+
+report_clock_skew -setup -digits 1 > $timing
+report_clock_skew -hold -digits 1 >> $timing
+report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_wns -digits 1 >> $timing
+report_cts -out_file [file rootname $report].cts.rpt
+
+write_db $out_db
+::flow::write_report $report $fig
+dict for {key value} $fig { puts [format "cts: %-28s %s" $key $value] }

@@ -1,0 +1,105 @@
+# Routing stage
+
+source $::env(REPO_ROOT)/flow/scripts/common.tcl
+
+set in_db [::flow::env IN_DB]
+set out_db [::flow::env OUT_DB]
+set sdc [::flow::env SDC]
+set report [::flow::env REPORT]
+set timing [::flow::env TIMING]
+set work [file rootname $out_db]
+
+::flow::load_db $in_db
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+::flow::apply_dont_use
+::set_dont_use *_ASAP7_75t_SL
+
+set block [::flow::block]
+set signal_layers $::cfg::min_signal_layer-$::cfg::max_signal_layer
+set clock_layers $::cfg::min_clock_layer-$::cfg::max_signal_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Route globally, failing on any overflow
+proc route_globally {args} {
+    if {[catch {global_route {*}$args} message]} {
+        ::flow::fail "global route left overflow ($message)"
+    }
+}
+
+pin_access -bottom_routing_layer $::cfg::min_signal_layer -top_routing_layer $::cfg::max_signal_layer
+route_globally -congestion_report_file $work.congestion.rpt -verbose
+estimate_parasitics -global_routing
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set fig [dict create]
+dict set fig grt_setup_wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+dict set fig grt_hold_wns_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+
+# Repair on global-route parasitics
+# Hold goes first and keeps its placement margin, since routed wire mostly
+# adds delay to the short paths that hold repair cares about.
+set before [llength [$block getInsts]]
+::flow::free_hold_cells
+route_globally -start_incremental
+repair_timing -hold -hold_margin [::flow::env HOLD_MARGIN 5] -max_buffer_percent 30 -allow_setup_violations
+repair_timing -setup -repair_tns 100 -setup_margin 0
+detailed_placement
+route_globally -end_incremental -congestion_report_file $work.congestion_repair.rpt
+estimate_parasitics -global_routing
+dict set fig grt_cells_added [expr {[llength [$block getInsts]] - $before}]
+dict set fig repaired_setup_wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+dict set fig repaired_setup_tns_slow_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+dict set fig repaired_hold_wns_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+dict set fig repaired_hold_tns_fast_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing
+report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_wns -digits 1 >> $timing
+
+# Check antennas
+# The ASAP7 technology LEF has no antenna rules and the kit has no diode,
+# so a violation here means a changed LEF and stops the stage.
+set antenna_nets [check_antennas -report_file $work.antenna.rpt]
+dict set fig antenna_violations $antenna_nets
+if {$antenna_nets > 0} {
+    ::flow::fail "$antenna_nets nets break antenna rules, see $work.antenna.rpt"
+}
+
+# Route in detail
+detailed_route -output_drc $work.drc.rpt -output_maze $work.maze.log \
+    -bottom_routing_layer $::cfg::min_signal_layer -top_routing_layer $::cfg::max_signal_layer \
+    -verbose 1 -drc_report_iter_step 10
+
+# Count router markers
+set markers 0
+if {[file exists $work.drc.rpt]} {
+    set fh [open $work.drc.rpt]
+    foreach line [split [read $fh] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $fh
+}
+dict set fig drc_markers $markers
+
+# Fill empty sites
+set fillers {}
+foreach vt $::flow::vts {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Save before any extraction, which drops the router's patches
+write_db $out_db
+write_def $work.def
+
+::flow::write_report $report $fig
+dict for {key value} $fig { puts [format "route: %-28s %s" $key $value] }
+
+if {$markers > 0} {
+    ::flow::fail "$markers router markers left, see $work.drc.rpt"
+}
