@@ -63,7 +63,7 @@ define run_or
 $(OR_RUN) $(1) > $(2) 2>&1 || { tail -40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan gpl place check check-flow check-bad ci-flow ci clean-flow
+.PHONY: synth floorplan gpl place check check-flow check-bad ci-flow bench early ci clean-flow
 
 synth:
 	@if [[ -z "$(RTL_FILES)" ]]; then echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; fi
@@ -139,7 +139,16 @@ ci-flow: gpl
 	@$(MAKE) --no-print-directory check CHECK_DB=$(GPL_DB)
 	@$(MAKE) --no-print-directory check-bad CHECK_DB=$(GPL_DB)
 
-ci: ci-flow
+# Function checks of the sign-off command: bench, coverage and mutants
+SIGNOFF_CONFIG := signoff/tage.toml
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Constraints and taps on the globally placed database
+early: gpl
+	signoff run $(SIGNOFF_CONFIG) --early $(GPL_DB) --out build/signoff/early
+
+ci: bench ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(PD) $(STAMPS)
