@@ -7,7 +7,11 @@ predicts the direction of each of the block's four branch slots from
 ``NUM_TABLES`` tagged tables. It trains those tables from a queue of retired
 blocks, allocating new entries on a mispredict. The block is implemented flat
 in ASAP7 at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C), with about
-48,000 standard cells and two ``fakeram_256x64`` SRAMs per table. The fetch
+48,000 standard cells and two ``fakeram_256x64`` SRAMs per table.
+
+The table count is set to 8, because that count comes nearest the planned
+48,000 cells: synthesis gives 60,647 cells at 10 tables and 51,168 at 8, about
+4,700 a table. The fetch
 unit is its only neighbour.
 
 The ports, packet layouts and the outcome of every collision between requests
@@ -21,7 +25,7 @@ Parameters and sizes
 =====================  ========  ===========================================
 Item                   Value     Notes
 =====================  ========  ===========================================
-``NUM_TABLES``         10        8 to 12 accepted; two banks per table
+``NUM_TABLES``         8         8 to 12 accepted; two banks per table
 Table banks            2         bank side is ``req_addr[0]``
 Bank                   256 x 64  one ``fakeram_256x64``, single port
 Entries per word       4         one per branch slot
@@ -359,18 +363,22 @@ core area), and the outline is fixed at RTL freeze.
 Each table is a tile: bank 0 mirrored (``MY``, pins east), a channel for the
 tile's logic, and bank 1 unmirrored (``R0``, pins west), so both banks face
 the channel. Tiles sit side by side in rows along the south edge, two rows of
-five at 10 tables and three rows of four at 11 or 12, aligned so that the
-channels form continuous north-south corridors. Neighbouring tiles abut on
+four at 8 tables, aligned so that the channels form continuous north-south
+corridors. At 10 tables two rows of five would leave 16.7 um channels, so the
+floorplan script places rows of 4, 4 and 2 there. Neighbouring tiles abut on
 their pinless edges. A tile's 64-bit words never leave it. Only indices,
 tags, slot commands and per-slot results cross the die.
 
 The channel width comes from the tile's own cell area, not from the core width
-divided by the tiles. A tile holds about 1,600 cells of logic, plus hold
-buffers on the 74 inputs of each bank (about 5 delay cells each, 740 cells a
-tile) and scan growth. At no more than about 55% local density this gives a
-channel of at least 14 um.
+divided by the tiles. A tile holds about 450 um2 of logic (652 flops, most
+of them the write buffer and the U3 to U5 word registers), plus hold buffers
+on the 74 inputs of each bank (about 5 delay cells each, 740 cells a tile) and
+scan growth, about 540 um2 in all. At 55% local density beside a 42 um bank
+this needs a channel of 24.9 um. The 1.5:1 outline at 53% leaves 23.2 um, so
+the channels are planned at 59% and placed at 32% to 49% (the floorplan and
+placement reports give the figures).
 
-The north band (about 70 um) follows the pin order: the update queue under the
+The north band (62.6 um at 8 tables) follows the pin order: the update queue under the
 ``upd_`` pins at the west end, then the update engine and the history unit,
 the lookup hash under the ``req_`` pins, the redirect registers, and the
 provider select and response registers under the ``rsp_`` pins at the east
@@ -401,8 +409,8 @@ Inputs             1176 - 410 ps (590 ps for ``redir_*``) to the pin register
 Outputs            1176 - 530 ps from the port register
 =================  ==========================================================
 
-The SRAM inputs need 50 ps of hold (55 ps with the derate), about 1,480
-inputs at 10 tables.
+The SRAM inputs need 50 ps of hold (55 ps with the derate), 1,184 inputs at
+8 tables.
 
 Power
 -----
