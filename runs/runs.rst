@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with the functional constraints, 5% OCV and 35 ps setup
+uncertainty. Before the clock tree the clocks are ideal, so hold and skew are
+not yet meaningful there. Routing overflow and DRC counts start at global and
+detailed routing, which no run below reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Tables
+     - Cells
+     - Std-cell area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS, fast (ps)
+     - Overflow
+     - DRC
+   * - :doc:`r01_first_synthesis`
+     - 59d2131
+     - synthesis
+     - 10
+     - 63,135
+     - not recorded
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+   * - :doc:`r02_trial_placement_10_tables`
+     - 2b73dc1 at ``NUM_TABLES = 10``
+     - detailed placement
+     - 10
+     - 60,647 (synthesis), 59,323 (placed)
+     - 7,992 (synthesis)
+     - +2.6
+     - 0
+     - +2.1 after 81 hold cells
+     - not reached
+     - not reached
+   * - :doc:`r03_placement_8_tables`
+     - 9fe81e7
+     - detailed placement
+     - 8
+     - 51,168 (synthesis), 49,248 (placed)
+     - 6,774 (synthesis)
+     - +44.8
+     - 0
+     - +2.3 after 83 hold cells
+     - not reached
+     - not reached
+
+The cell counts leave out the SRAM macros. The placed count is the flow's
+``logic_cells`` figure, without taps and fill.

@@ -1,0 +1,97 @@
+# Vulpecula-TAGE
+
+Vulpecula-TAGE is the tagged-table part of a server core's TAGE branch
+predictor. It looks up one 32-byte fetch block every cycle, predicts the
+direction of its four branch slots from 8 tagged tables with geometric
+history lengths, and trains the tables from a 16-entry queue of retired
+blocks, allocating on a mispredict. Each table is two single-port 256x64
+SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
+850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
+
+![Placed layout, run r03](runs/placed.png)
+
+The design is **not signed off**. It is placed, with no clock tree, routing
+or GDS yet, and the sign-off command has so far judged only its function
+checks and, early, its constraints and taps.
+
+## Targets
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | WNS +44.8 ps, TNS 0 after placement, ideal clocks | r03 | 9fe81e7 |
+| Lookup latency | at most 6 cycles | 5 cycles in every bench run | bench | d3c29fb |
+| Update throughput | one update in 3 cycles under full lookup load | 2.20 cycles (workload); streams 1.42 to 3.00 | bench | d3c29fb |
+| Size | about 48,000 cells | 51,168 cells (synthesis), 16 SRAMs at 8 tables | r01, r03 | 9fe81e7 |
+| Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um, 53.3% | r03 | 9fe81e7 |
+| Vt mix | SLVT at most 25% of cells | 19.3% after placement | r03 | 9fe81e7 |
+| Scan | full scan, at most 400 flops a chain | 32 chains of 252 to 253 flops | r03 | 9fe81e7 |
+| Pins | wide ports on the north edge in the fetch unit's order | 184 pins in order on M5 (layout check) | r03 | 9fe81e7 |
+| Layers | M1 to M7 for signals | not routed yet | none | none |
+| Hold | 8 ps uncertainty | not meaningful before the clock tree | none | none |
+| Static IR drop | 2.5% per rail | not run | none | none |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | bench | d3c29fb |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | bench | d3c29fb |
+
+The bench figures come from `make bench` (the sign-off command's function
+checks). The layout figures are from the runs recorded in `runs/`. The
+SRAM timing rests on the macro's typical-only view with a 10% derate, so
+every path through an SRAM is an estimate.
+
+## Tools
+
+The project needs the installed OpenROAD-flow-scripts with its ASAP7
+platform (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, and the machine's `signoff`
+command, which is the project's sign-off. Nothing in the repository
+replaces or repeats a check of `signoff`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off function checks, the flow through global placement with its gates, the layout checker and its bad cases, and the early sign-off check |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving its database under `build/flow/` |
+| `make check`, `make check-bad` | the floorplan and scan checker, and the cases under `tests/cases/` on which it must fail |
+| `make early` | `signoff run --early` on the globally placed database |
+
+Each stage is redone when the content of its inputs changes. Runs use 8
+threads so that they repeat exactly.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the design, one module per file |
+| `model/` | the cycle-accurate reference model |
+| `tb/` | the self-checking testbench and the SRAM's bench model |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table, run records, layout pictures |
+| `tests/cases/` | bad inputs that the project's own checker must reject |
+
+## Status
+
+Closed:
+
+- Specification, interface and review table, with the cases of both plan
+  reviews.
+- Full RTL at 8 tables, a reference model written from the specification,
+  and a testbench of 11 runs that compares every port with the model every
+  cycle. Bench, coverage and mutants pass in the sign-off command.
+- Synthesis, floorplan, power grid, scan swap and stitching, and placement,
+  with timing met at the slow corner with ideal clocks.
+
+Open:
+
+- Clock tree, routing, GDS and the whole sign-off run in both modes.
+- Shift-mode timing: the flow holds `scan_en` at 0, and the placed
+  scan-enable net is a 2.4 ns serial buffer chain that was not yet judged.
+- Hold on the SRAM inputs after the clock tree (about 5,900 delay cells
+  estimated), the IR-drop run, the scan shift simulation, the four-state
+  reset simulation, and the late ECO and its rehearsal.
+- The channels are planned at 59% density against the 55% that the sizing
+  rule asks, because the 1.5:1 outline at 53% leaves 23.2 um of the 24.9 um
+  needed. They are placed at 32% to 49%.
