@@ -1,19 +1,7 @@
-# tage: synthesis and physical design up to placement.
-#
-#   make synth       netlist (ORFS synthesis)              build/flow/synth/
-#   make floorplan   outline, tiles, pins, taps, grid, scan flops
-#   make gpl         global placement and scan stitching
-#   make place       repair and detailed placement; timing report
-#   make check       layout and scan targets on the placed design
-#   make check-flow  flow gate (constraints, endpoints, macros, supplies)
-#   make check-bad   the layout checker seen failing on the bad cases
-#   make ci-flow     synth, floorplan, gpl, then the flow gate, the layout
-#                    checker and its bad cases on the globally placed design
-#   make ci          what continuous integration runs (ci-flow)
-#
-# Each stage is redone when the content of its inputs changes (never their
-# dates): flow/scripts/stage.sh keeps a hash of them beside the product.
-# Runs use 8 threads so that they repeat exactly.
+# Vulpecula-TAGE build
+
+# A stage is redone when the content of its inputs changes, never their
+# dates: flow/scripts/stage.sh keeps a hash of them beside the product.
 
 SHELL := bash
 .SHELLFLAGS := -euo pipefail -c

@@ -1,24 +1,14 @@
-# tage: functional-mode constraints.
-#
-# Units are those of the ASAP7 libraries: ps and fF. Budgets are the block's
-# locked limits for functional mode. The file is read by the flow before the clock
-# tree (ideal clock) and by sign-off with ::clock_tree_built set, where port
-# delays count from the registers' mean clock arrival (at_mean_arrival; Port
-# budgets, in the sign-off timing guide).
+# Functional-mode constraints
 
 source /opt/signoff/sdc.tcl
 
-# ---------------------------------------------------------------------------
 # Clock
-# ---------------------------------------------------------------------------
 set period 1176
 create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# ---------------------------------------------------------------------------
 # Mode
-# ---------------------------------------------------------------------------
 # Functional mode: scan shift is off. scan_en also drives the SE pin of every
 # clock gate, so holding it at 0 lets the gates pass the clock on their
 # functional enables only.
@@ -26,9 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Functional mode: the test-mode input is held inactive outside scan test.
 set_case_analysis 0 [get_ports test_mode]
 
-# ---------------------------------------------------------------------------
 # On-chip variation
-# ---------------------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -38,15 +26,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# ---------------------------------------------------------------------------
 # Port drivers and loads (every port, the clock included)
-# ---------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# ---------------------------------------------------------------------------
 # Interfaces: budgets from the mean clock arrival at the registers
-# ---------------------------------------------------------------------------
 set outside [at_mean_arrival core_clk]
 
 # Fetch unit, request and update channels.

@@ -1,9 +1,6 @@
-# ORFS settings for synthesis of the tage block (ASAP7). Only the synthesis
-# stage of ORFS is used; floorplan, power grid, scan and placement are the
-# project's own scripts under flow/scripts/, run by the top-level Makefile.
-#
-# Included by the ORFS Makefile through DESIGN_CONFIG. Paths are made
-# absolute from this file's place, since ORFS runs from its own folder.
+# ORFS synthesis settings
+
+# ORFS runs from its own folder, so paths are made absolute from this file.
 
 FLOW_REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 

@@ -1,11 +1,10 @@
-# Physical-design settings of the tage block, read by every flow stage and by
-# the layout checker. Lengths in um, times in ps.
+# Physical-design settings
 
 namespace eval ::cfg {
     # Runs repeat exactly only with a fixed thread count.
     variable threads 8
 
-    # ---- Floorplan -------------------------------------------------------
+    # Floorplan
     # Starting utilization: (synthesized std-cell area + macro area) / core.
     variable utilization 0.53
     # Die width over die height; the long side runs along the north edge.
@@ -42,7 +41,7 @@ namespace eval ::cfg {
         12 {4 4 4}
     }
 
-    # ---- Pins ------------------------------------------------------------
+    # Pins
     # North edge, west to east, each bus LSB first.
     variable north_pins {
         upd_valid upd_data[71:0] upd_ready req_valid req_addr[39:0] req_taken
@@ -53,25 +52,25 @@ namespace eval ::cfg {
     variable west_pins {rst_n clk scan_en test_mode scan_in[31:0] scan_out[31:0]}
     variable west_layer M4
 
-    # ---- Taps ------------------------------------------------------------
+    # Taps
     variable tap_cell TAPCELL_ASAP7_75t_L
     variable tap_distance 25.0
     # A cell must lie within this of a tap along both of its wells.
     variable tap_reach 30.0
 
-    # ---- Power grid ------------------------------------------------------
+    # Power grid
     variable pdn_mesh_pitch 5.4
     variable pdn_m7_width 0.544
     variable pdn_m7_pitch 10.8
     variable pdn_m89_width 1.6
     variable pdn_m89_pitch 10.8
 
-    # ---- Routing ---------------------------------------------------------
+    # Routing
     variable min_signal_layer M2
     variable max_signal_layer M7
     variable min_clock_layer M4
 
-    # ---- Scan ------------------------------------------------------------
+    # Scan
     variable scan_chains 32
     variable scan_max_length 400
     # Functional flop to scan flop, by master.
@@ -81,12 +80,12 @@ namespace eval ::cfg {
         DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
     }
 
-    # ---- Placement -------------------------------------------------------
+    # Placement
     variable place_density 0.55
     # Delay cells that the platform bars, freed for hold repair only.
     variable hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-    # ---- Checker limits --------------------------------------------------
+    # Checker limits
     # Starting utilization may differ from the target by this much (rows and
     # grids round the outline).
     variable utilization_tolerance 0.01

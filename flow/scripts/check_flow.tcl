@@ -1,13 +1,4 @@
-# Flow gate run by ci-flow on the globally placed design, once for each mode.
-# It fails (exit 1) on:
-#   - a constraint whose object query matches nothing,
-#   - an unconstrained timing endpoint or another check_setup finding,
-#   - an illegal macro placement (not fixed, outside the core, off the
-#     manufacturing grid, the rows or the sites, or on another macro),
-#   - a supply pin that is not on its supply net, or a supply net that fails
-#     the grid's connectivity check.
-#
-# In: IN_DB, SDC, MODE (a label for the messages)
+# Flow gate
 
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
 
@@ -24,7 +15,7 @@ proc fail_item {text} {
 
 ::flow::load_db $in_db
 
-# ---- Constraints that match nothing -----------------------------------------
+# Constraints that match nothing
 # The object queries become strict while the SDC is read: an empty result is
 # an error that names the query, unless the query says -quiet.
 foreach cmd {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
@@ -46,7 +37,7 @@ foreach cmd {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_
 }
 if {[llength [all_clocks]] == 0} { fail_item "no clock is defined" }
 
-# ---- Unconstrained endpoints and other setup findings -------------------------
+# Unconstrained endpoints and other setup findings
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1 (asap7,
 # in the sign-off closing guide), so in shift mode every register behind a
 # clock gate, and every path that starts there, would read as unconstrained
@@ -63,7 +54,7 @@ foreach err [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     fail_item "[lindex $err 0] [lrange $err 1 10]"
 }
 
-# ---- Macro placement ----------------------------------------------------------
+# Macro placement
 set block [::flow::block]
 lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
     [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] cx0 cy0 cx1 cy1
@@ -99,7 +90,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
         }
     }
 }
-# ---- Supply connections ---------------------------------------------------------
+# Supply connections
 set open 0
 set examples {}
 foreach inst [$block getInsts] {

@@ -1,25 +1,4 @@
-# Layout checker: holds a placed (or globally placed) design and the flow's
-# settings to the floorplan and scan targets. Each item prints PASS or FAIL
-# with its figures; the last line counts them. Any failure, and any item
-# that cannot be measured, makes the exit status 1.
-#
-#   utilization   starting utilization at its target; placed utilization
-#   outline       die aspect ratio
-#   keepout       no cell or row inside a macro's keep-out
-#   pins          every port on its edge and layer; north order; rst_n north
-#   macros        bank0 MY and bank1 R0, banks of a table side by side
-#                 facing one channel, channels at least the minimum, tiles
-#                 abutting, channels forming corridors
-#   density       each tile channel at most its density limit
-#   scan          chain count, each chain from scan_in[i] to scan_out[i] and
-#                 at most the length limit, every scan flop in a chain,
-#                 scan_en reaching every SE pin
-#   layers        signal routing capped at the locked top layer; no signal
-#                 shape (pins included) above it
-#
-# In: IN_DB, FP_REPORT (the floorplan stage's report); CHECK_CASE
-# optionally names a Tcl file that alters the design in memory first (the
-# bad cases under tests/cases/).
+# Floorplan and scan checker
 
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
 source $::env(REPO_ROOT)/flow/scripts/tiles.tcl
@@ -63,7 +42,7 @@ proc box_um {box} {
         [::flow::um [$box xMax]] [::flow::um [$box yMax]]]
 }
 
-# ---- utilization ----------------------------------------------------------
+# utilization
 item utilization {
     set report [::flow::env FP_REPORT]
     set fh [open $report]
@@ -88,7 +67,7 @@ item utilization {
         $start $::cfg::utilization $::cfg::utilization_tolerance $placed $::cfg::placed_utilization_max]
 }
 
-# ---- outline --------------------------------------------------------------
+# outline
 item outline {
     lassign [box_um [$block getDieArea]] x0 y0 x1 y1
     set ratio [expr {($x1 - $x0) / ($y1 - $y0)}]
@@ -137,7 +116,7 @@ item keepout {
             [expr {[llength $bad] ? " ([join [lrange $bad 0 2] {; }])" : ""}]]
 }
 
-# ---- pins -------------------------------------------------------------------
+# pins
 proc pin_box {bterm} {
     set found {}
     foreach bpin [$bterm getBPins] {
@@ -189,7 +168,7 @@ item pins {
             [expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ""}]]
 }
 
-# ---- macros -------------------------------------------------------------------
+# macros
 item macros {
     set problems {}
     set slots {}
@@ -263,7 +242,7 @@ item macros {
         [format "%d tables%s" $n [expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ", bank0 MY and bank1 R0 facing their channels"}]]
 }
 
-# ---- channel density ----------------------------------------------------------
+# channel density
 item density {
     set densities [::density::channels]
     set worst 0.0
@@ -276,7 +255,7 @@ item density {
         [format "worst %.3f (at most %.2f); %s" $worst $::cfg::channel_density_max [join $text { }]]
 }
 
-# ---- scan -------------------------------------------------------------------
+# scan
 item scan {
     set problems {}
     set chains [::scan::trace]
@@ -333,7 +312,7 @@ item scan {
             [expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ""}]]
 }
 
-# ---- routing layers -----------------------------------------------------------
+# routing layers
 item layers {
     set problems {}
     # The locked limits name the top signal layer.

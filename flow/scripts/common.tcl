@@ -1,8 +1,4 @@
-# Shared set-up of the tage flow stages, run by plain openroad.
-#
-# Environment: FLOW_HOME (the installed ORFS flow folder), REPO_ROOT (the
-# repository), and per stage the input and output paths that the Makefile
-# passes. Every stage sources this file first.
+# Shared stage set-up
 
 foreach var {FLOW_HOME REPO_ROOT} {
     if {![info exists ::env($var)] || $::env($var) eq ""} {

@@ -1,5 +1,4 @@
-# Cell density of each tile channel: the area of the cells whose centre lies
-# between a tile's two banks, over the row area there.
+# Channel density
 
 namespace eval ::density {}
 

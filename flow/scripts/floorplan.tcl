@@ -1,8 +1,4 @@
-# Floorplan stage: outline, tiles of SRAMs, pins, taps, power grid and the
-# swap of every functional flop for its scan twin.
-#
-# In:  NETLIST (synthesized Verilog)
-# Out: OUT_DB (.odb), REPORT (text report of the floorplan's figures)
+# Floorplan stage
 
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
 source $::env(REPO_ROOT)/flow/scripts/tiles.tcl

@@ -1,7 +1,4 @@
-# Global placement stage, then the scan chains stitched by location.
-#
-# In:  IN_DB (floorplan), SDC (functional-mode constraints)
-# Out: OUT_DB, REPORT (channel densities and chain lengths)
+# Global placement stage
 
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
 source $::env(REPO_ROOT)/flow/scripts/tiles.tcl

@@ -1,10 +1,8 @@
-# Power grid: M1/M2 rails, an M5/M6 mesh, M7 straps, M8/M9 straps with the
-# block's supply pins on M9, and a grid over each SRAM that reaches its M4
-# supply pins from M5.
-#
-# Via arrays above M6: the kit's deck wants 45 nm between V6 cuts and more
-# between V8 cuts than the default arrays leave, so those connections get an
-# explicit cut pitch (Power, and asap7, in the sign-off closing guide).
+# Power grid
+
+# The kit's deck wants 45 nm between V6 cuts and more between V8 cuts than
+# the default via arrays leave, so those connections get an explicit cut
+# pitch.
 
 namespace eval ::power_grid {}
 

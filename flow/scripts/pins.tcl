@@ -1,6 +1,4 @@
-# Top-level pins: the north edge in the order of the settings (west to east,
-# LSB first) on M5, the west edge (north to south, rst_n northmost) on M4,
-# beside the north band.
+# Top-level pins
 
 namespace eval ::pins {}
 

@@ -1,11 +1,4 @@
-# Placement stage: electrical and setup repair on the globally placed design,
-# then detailed placement. Reports slow-corner timing, utilization, channel
-# densities and an estimate of the hold cells in front of the SRAMs (hold
-# repair on the ideal clock, run after the database is written and not
-# kept: the clock tree changes the answer).
-#
-# In:  IN_DB (global placement), SDC
-# Out: OUT_DB, REPORT, TIMING (slow-corner paths)
+# Placement stage
 
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
 source $::env(REPO_ROOT)/flow/scripts/tiles.tcl
@@ -34,7 +27,7 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
-# ---- Figures -------------------------------------------------------------
+# Figures
 proc utilization {} {
     set block [::flow::block]
     set area 0.0
@@ -79,7 +72,7 @@ report_wns -digits 1 >> $timing
 
 write_db $out_db
 
-# ---- Hold estimate (not kept) ----------------------------------------------
+# Hold estimate (not kept)
 proc sram_input_pins {} {
     set pins {}
     foreach inst [::flow::srams] {

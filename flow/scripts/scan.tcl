@@ -1,13 +1,4 @@
-# Scan insertion by database edits.
-#
-# swap_flops (after the floorplan): every functional flop becomes its scan
-# twin (DFFHQN -> SDFH, same drive), with SE on scan_en. SDFH has only QN,
-# like DFFHQN, so the functional netlist is unchanged and the chains invert
-# at every stage.
-#
-# stitch (after global placement): the scan flops are ordered along a
-# serpentine over the die and cut into scan_chains chains of at most
-# scan_max_length, scan_in[i] -> chain i -> scan_out[i].
+# Scan swap and stitching
 
 namespace eval ::scan {}
 

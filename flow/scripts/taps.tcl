@@ -1,7 +1,4 @@
-# Well taps. The kit's rule: every cell within tap_reach of a tap along both
-# of its wells. Rows beside macros can be short, and the tap command skips
-# some of them, so each row segment is checked on its own and given taps
-# where it has none within reach.
+# Tap cells
 
 namespace eval ::taps {}
 

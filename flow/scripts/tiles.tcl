@@ -1,10 +1,4 @@
-# Outline and SRAM tiles.
-#
-# Each table is a tile: bank0 mirrored (MY, pins east), a channel for the
-# tile's logic, bank1 unmirrored (R0, pins west), so both banks face the
-# channel. Tiles stand side by side in rows along the south edge, rows
-# aligned so that the channels form north-south corridors, and neighbouring
-# tiles abut on their pinless edges. The north band holds the rest.
+# Table tiles
 
 namespace eval ::tiles {}
 
