@@ -140,3 +140,4 @@ ci: bench ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(PD) $(STAMPS)
+include flow/verify.mk
