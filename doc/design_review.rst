@@ -38,9 +38,10 @@ requirements.
      - high
      - Head, ring, window and folds reset to zero, the LFSR to a non-zero
        seed.
-     - Bench run ``reset`` from a random state; sign-off gate simulation from
-       random and all-ones starts (not yet run); four-state Icarus
-       simulation (not yet written).
+     - Bench run ``reset`` from a random state; ``make xcheck``, a
+       four-state simulation of the RTL and the synthesized netlist through
+       reset and the sweep; sign-off gate simulation from random and
+       all-ones starts (not yet run).
    * - DR3
      - At 11 or 12 tables, channels sized as core width over the tiles were 8
        to 9 um, 70 to 100% full, and the hold count was wrong.
@@ -104,7 +105,8 @@ requirements.
        the lookup off every bank, so each full buffer drains its oldest word
        ahead of U2.
      - Bench run ``directed`` (full-buffer case followed by a loop of even
-       blocks).
+       blocks). With the stall left out of the wait count, that run fails
+       (run record r04).
    * - DR11
      - Two back-to-back updates of one word: the younger compares tags
        before the older's new word exists, so its U4 decision uses the old
@@ -113,4 +115,5 @@ requirements.
      - An update waits at U2 while an older one in U3 or U4 uses the same
        word in any table, then reads the older's U5 word by forwarding.
      - Bench run ``directed`` (back-to-back updates of one word with
-       lookups idle).
+       lookups idle). With the hold at U2 removed, that run fails (run
+       record r04).
