@@ -57,3 +57,6 @@ detailed routing, which no run below reached.
 
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
+
+:doc:`r04_review_cases` records the bench runs that back the review cases
+DR10 and DR11.
