@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/results/asap7/tage/base/1_2_yosys.v"
-odb = "build/flow/pd/6_final.odb"
-gds = "build/flow/pd/6_final.gds"
+odb = "build/final/tage.odb"
+gds = "build/final/tage.gds"
 
 [[mode]]
 name = "func"
