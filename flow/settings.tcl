@@ -52,6 +52,9 @@ namespace eval ::cfg {
     variable west_pins {rst_n clk scan_en test_mode scan_in[31:0] scan_out[31:0]}
     variable west_layer M4
 
+    # Vt mix
+    variable slvt_max_pct 25.0
+
     # Taps
     variable tap_cell TAPCELL_ASAP7_75t_L
     variable tap_distance 25.0

@@ -355,6 +355,25 @@ item layers {
             [expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ""}]]
 }
 
+# Vt mix
+item vt {
+    set counts [dict create L 0 R 0 SL 0]
+    set total 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        dict incr counts $flavour
+        incr total
+    }
+    if {$total == 0} { error "no standard cells found" }
+    set slvt_pct [expr {100.0 * [dict get $counts SL] / $total}]
+    record vt [expr {$slvt_pct <= $::cfg::slvt_max_pct}] \
+        [format "SLVT %.1f%% of %d cells (at most %.0f%%), LVT %.1f%%, RVT %.1f%%" $slvt_pct $total \
+            $::cfg::slvt_max_pct [expr {100.0 * [dict get $counts L] / $total}] \
+            [expr {100.0 * [dict get $counts R] / $total}]]
+}
+
 set passed 0
 set failed 0
 foreach r $::results {
