@@ -51,7 +51,7 @@ define run_or
 $(OR_RUN) $(1) > $(2) 2>&1 || { tail -40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan gpl place check check-flow check-bad ci-flow bench early ci clean-flow
+.PHONY: synth floorplan gpl place check check-flow check-bad ci-flow bench early ci signoff clean-flow
 
 synth:
 	@if [[ -z "$(RTL_FILES)" ]]; then echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; fi
@@ -140,4 +140,14 @@ ci: bench ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(PD) $(STAMPS)
+include flow/backend.mk
 include flow/verify.mk
+
+# Whole sign-off on the final layout, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tage || status=1; \
+	$(MAKE) --no-print-directory check CHECK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-sim DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $${status:-0}

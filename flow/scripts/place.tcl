@@ -3,6 +3,7 @@
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
 source $::env(REPO_ROOT)/flow/scripts/tiles.tcl
 source $::env(REPO_ROOT)/flow/scripts/density.tcl
+source $::env(REPO_ROOT)/flow/scripts/scan.tcl
 
 set in_db [::flow::env IN_DB]
 set out_db [::flow::env OUT_DB]
@@ -17,8 +18,17 @@ read_sdc $sdc
 # most of that: repair uses LVT and RVT only.
 ::set_dont_use *_ASAP7_75t_SL
 
+# Buffer scan_en and split the tie net
+::scan::buffer_enable
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+detailed_placement
+
+# Repair slew and load with scan_en free, so that its top net is buffered too
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0

@@ -249,3 +249,65 @@ proc ::scan::trace {} {
     }
     return $result
 }
+
+# Drives the loads of a net through buffers, one for each group of nearby
+# loads, and returns the new buffers' input terms.
+proc ::scan::buffer_groups {net loads master group_um prefix} {
+    set block [::flow::block]
+    set lib_master [[ord::get_db] findMaster $master]
+    set grid [::flow::to_dbu $group_um]
+    set groups [dict create]
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        set key "[expr {[$box xMin] / $grid}] [expr {[$box yMin] / $grid}]"
+        dict lappend groups $key $iterm
+    }
+    set inputs {}
+    dict for {key members} $groups {
+        # Split a crowded group so that no buffer drives over 32 loads
+        set members [lsort -command ::scan::compare_x $members]
+        for {set start 0} {$start < [llength $members]} {incr start 32} {
+            set chunk [lrange $members $start [expr {$start + 31}]]
+            set index [incr ::scan::enable_buffers]
+            set buffer [odb::dbInst_create $block $lib_master "${prefix}_$index"]
+            set out [odb::dbNet_create $block "${prefix}_net_$index"]
+            set x 0
+            set y 0
+            foreach iterm $chunk {
+                set box [[$iterm getInst] getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+                $iterm disconnect
+                $iterm connect $out
+            }
+            $buffer setLocation [expr {$x / [llength $chunk]}] [expr {$y / [llength $chunk]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm Y] connect $out
+            [$buffer findITerm A] connect $net
+            lappend inputs [$buffer findITerm A]
+        }
+    }
+    return $inputs
+}
+
+proc ::scan::compare_x {a b} {
+    set ax [[[$a getInst] getBBox] xMin]
+    set bx [[[$b getInst] getBBox] xMin]
+    return [expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}]
+}
+
+# Builds a two-level buffer tree on scan_en. Both modes hold scan_en
+# constant, so repair_design leaves its 8,000 loads on one net, and freed it
+# builds a serial chain of over 300 buffers. The tree keeps every load
+# within a few buffers of the pin.
+proc ::scan::buffer_enable {} {
+    set ::scan::enable_buffers 0
+    set net [port_net scan_en]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set leaves [buffer_groups $net $loads BUFx4_ASAP7_75t_R 12.0 scan_en_leaf]
+    set trunks [buffer_groups $net $leaves BUFx12f_ASAP7_75t_R 60.0 scan_en_trunk]
+    puts "scan_en: [llength $loads] loads, [llength $leaves] leaf and [llength $trunks] trunk buffers"
+}
