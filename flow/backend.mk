@@ -15,8 +15,8 @@ FINAL_GDS   := $(PD)/6_final.gds
 CLOCK_RPT   := $(PD)/clock_report.rpt
 SIGNOFF_DIR := build/final
 
-CTS_TCL     := $(SCRIPTS)/cts.tcl
-ROUTE_TCL   := $(SCRIPTS)/route.tcl
+CTS_TCL     := $(SCRIPTS)/cts.tcl $(SCRIPTS)/hold.tcl
+ROUTE_TCL   := $(SCRIPTS)/route.tcl $(SCRIPTS)/hold.tcl
 FINAL_TCL   := $(SCRIPTS)/finish.tcl $(SCRIPTS)/layout_image.py
 CLOCK_TCL   := $(SCRIPTS)/clock_report.tcl
 MODES       := func shift
@@ -32,7 +32,7 @@ cts: place
 	    $(PLACE_DB) constraints/func.sdc $(COMMON_TCL) $(CTS_TCL) -- \
 	    bash -c '$(OR_ENV) IN_DB=$(PLACE_DB) OUT_DB=$(CTS_DB) REPORT=$(PD)/4_cts.rpt \
 	        TIMING=$(PD)/4_cts_timing.rpt SDC=constraints/func.sdc \
-	        $(TIMED) -o $(PD)/4_cts.time $(call run_or,$(CTS_TCL),$(PD)/4_cts.log)'
+	        $(TIMED) -o $(PD)/4_cts.time $(call run_or,$(SCRIPTS)/cts.tcl,$(PD)/4_cts.log)'
 	@cat $(PD)/4_cts.rpt
 
 route: cts
@@ -40,7 +40,7 @@ route: cts
 	    $(CTS_DB) constraints/func.sdc $(COMMON_TCL) $(ROUTE_TCL) -- \
 	    bash -c '$(OR_ENV) IN_DB=$(CTS_DB) OUT_DB=$(ROUTE_DB) REPORT=$(PD)/5_route.rpt \
 	        TIMING=$(PD)/5_route_timing.rpt SDC=constraints/func.sdc \
-	        $(TIMED) -o $(PD)/5_route.time $(call run_or,$(ROUTE_TCL),$(PD)/5_route.log)'
+	        $(TIMED) -o $(PD)/5_route.time $(call run_or,$(SCRIPTS)/route.tcl,$(PD)/5_route.log)'
 	@cat $(PD)/5_route.rpt
 
 # The sign-off configuration reads its copies under build/final.

@@ -32,6 +32,19 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Let the clock through the gates in shift
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and
+# shift mode holds scan_en at 1, which would leave every gated register
+# unclocked here. The constant is moved from the port to the scan flops' SE
+# pins, so the gates see a free SE and the registers their real arrival.
+set gates_freed 0
+if {[sta::pin_case_logic_value [sta::find_pin scan_en]] eq "1"} {
+    set gates_freed 1
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+    puts "clock_report: scan_en held at 1 on the scan flops' SE pins only"
+}
+
 if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
     puts "clock_report: case $::env(CLOCK_CASE)"
     source $::env(CLOCK_CASE)
@@ -206,11 +219,15 @@ result clock_tree_pins [llength $tree_pins]
 # replaces it.
 set worst_slew 0.0
 set worst_pin ""
+set register_slew 0.0
 set slews {}
 foreach iterm $tree_pins {
     set pin [sta_pin $iterm]
     set slew [get_property $pin slew_max]
     dict set slews [get_full_name $pin] $slew
+    if {[is_register [$iterm getInst]] || [::flow::is_macro [$iterm getInst]]} {
+        set register_slew [expr {max($register_slew, $slew)}]
+    }
     if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_pin [get_full_name $pin]
@@ -218,6 +235,7 @@ foreach iterm $tree_pins {
 }
 result clock_slew_max_ps [format %.1f $worst_slew]
 result clock_slew_worst_pin $worst_pin
+result sink_clock_slew_max_ps [format %.1f $register_slew]
 
 set slew_limit ""
 set written [file rootname $report].sdc
@@ -251,8 +269,14 @@ if {$slew_limit eq ""} {
 }
 
 # Report slack
-foreach {key side} {setup max hold min} {
-    result ${key}_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+# With the gates freed, scan_en itself is timed as data, so slack is left
+# to the stages' own reports.
+if {$gates_freed} {
+    puts "clock_report: slack not reported in this mode"
+} else {
+    foreach {key side} {setup max hold min} {
+        result ${key}_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+    }
 }
 
 set fh [open $report w]

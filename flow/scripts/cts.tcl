@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
+source $::env(REPO_ROOT)/flow/scripts/hold.tcl
 
 set in_db [::flow::env IN_DB]
 set out_db [::flow::env OUT_DB]
@@ -148,14 +149,18 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0
 
 # Repair hold with margin
-# The margin covers the few ps that a flat top sees worse. Setup is left
-# out of each hold move, because checking it costs a full required-time
-# update per endpoint (hours here); a setup pass follows instead.
+# The margin covers the few ps that a flat top sees worse. repair_timing
+# updates required times after every move, about a second an endpoint
+# here, and thousands of flops miss by a few ps: delay cells go in front of
+# them in bulk first, and repair_timing takes what is left.
 set hold_margin [::flow::env HOLD_MARGIN 5]
 set before_hold [llength [$block getInsts]]
 ::flow::free_hold_cells
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setup_violations
+lassign [::hold::repair $hold_margin] added left
+if {$left < 300} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+}
 
 # Repair shift-mode hold
 # Functional mode holds scan_en at 0, so the chains are not timed above.
@@ -163,7 +168,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setu
 # mode is restored.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -allow_setup_violations
+lassign [::hold::repair $hold_margin] added left
+if {$left < 300} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+}
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set hold_cells [expr {[llength [$block getInsts]] - $before_hold}]

@@ -1,6 +1,7 @@
 # Routing stage
 
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
+source $::env(REPO_ROOT)/flow/scripts/hold.tcl
 
 set in_db [::flow::env IN_DB]
 set out_db [::flow::env OUT_DB]
@@ -29,7 +30,7 @@ proc route_globally {args} {
     }
 }
 
-pin_access -bottom_routing_layer $::cfg::min_signal_layer -top_routing_layer $::cfg::max_signal_layer
+pin_access
 route_globally -congestion_report_file $work.congestion.rpt -verbose
 estimate_parasitics -global_routing
 set slow [sta::find_scene slow]
@@ -38,14 +39,17 @@ set fig [dict create]
 dict set fig grt_setup_wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
 dict set fig grt_hold_wns_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 
-# Repair on global-route parasitics
-# Hold goes first and keeps its placement margin, since routed wire mostly
-# adds delay to the short paths that hold repair cares about.
+# Repair hold on global-route parasitics
+# Only the bulk pass runs here: repair_timing and the estimator both stop
+# with EST-0104 on cells that odb adds inside an incremental route. The
+# cells sit at their endpoints' pins and are timed without wire until the
+# route ends.
 set before [llength [$block getInsts]]
-::flow::free_hold_cells
+set hold_margin [::flow::env HOLD_MARGIN 5]
+set ::hold::estimate ""
 route_globally -start_incremental
-repair_timing -hold -hold_margin [::flow::env HOLD_MARGIN 5] -max_buffer_percent 30 -allow_setup_violations
-repair_timing -setup -repair_tns 100 -setup_margin 0
+lassign [::hold::repair $hold_margin] added left
+dict set fig grt_hold_left $left
 detailed_placement
 route_globally -end_incremental -congestion_report_file $work.congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -59,19 +63,19 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 >> $ti
 report_tns -digits 1 >> $timing
 report_wns -digits 1 >> $timing
 
-# Check antennas
+# Route in detail
+detailed_route -output_drc $work.drc.rpt -output_maze $work.maze.log \
+    -verbose 1 -drc_report_iter_step 10
+
+# Check antennas on the routed wires
 # The ASAP7 technology LEF has no antenna rules and the kit has no diode,
-# so a violation here means a changed LEF and stops the stage.
+# so a violation here means a changed LEF and stops the stage. On global
+# routes alone the check ran for over ten minutes.
 set antenna_nets [check_antennas -report_file $work.antenna.rpt]
 dict set fig antenna_violations $antenna_nets
 if {$antenna_nets > 0} {
     ::flow::fail "$antenna_nets nets break antenna rules, see $work.antenna.rpt"
 }
-
-# Route in detail
-detailed_route -output_drc $work.drc.rpt -output_maze $work.maze.log \
-    -bottom_routing_layer $::cfg::min_signal_layer -top_routing_layer $::cfg::max_signal_layer \
-    -verbose 1 -drc_report_iter_step 10
 
 # Count router markers
 set markers 0
