@@ -151,3 +151,4 @@ signoff: final
 	$(MAKE) --no-print-directory scan-sim DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $${status:-0}
+include eco/eco.mk
