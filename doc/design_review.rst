@@ -82,7 +82,9 @@ requirements.
      - medium
      - One root in the middle of the north band, balanced by the tree
        builder with the clock gates included.
-     - The first clock-tree database (not yet built).
+     - The first clock-tree database (``make clock-report``): the port
+       registers arrive within 26.1 ps of their own mean at the slow corner
+       and 13.9 ps at the fast one, before routing.
    * - DR8
      - One source point per bump read 2.7% of IR drop over the SRAM rows.
      - medium
@@ -95,7 +97,10 @@ requirements.
      - medium
      - ``tage_alloc``'s per-slot allocation mask is a register group of its
        own at U4, combined in the tiles at U5.
-     - ECO rehearsal on the first routed database (not yet run).
+     - ECO rehearsal (``make eco-rehearsal``) on the first clock-tree
+       database: only the 32 U4 allocation-mask registers change, 268 cells
+       added and 37 resized of 56,076 (0.54%). Run on a routed database not
+       yet done.
    * - DR10
      - Four even blocks fill one table's buffer with side-0 words, and an
        odd update then stalls U5 while a loop of even blocks holds side 0.

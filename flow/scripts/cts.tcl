@@ -67,6 +67,33 @@ foreach {iterm net} $sram_clocks {
     [[$net getFirstOutput] getInst] swapMaster $bank_gate_master
 }
 
+# Move each register clock gate to its registers
+# Placed by wire length alone, a gate can sit far from the registers it
+# clocks, which left 237 ps of slew on a gated net. Each gate moves to the
+# middle of its sinks as an ICGx2, and the tree is built below it there.
+set register_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set moved_gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] || $master eq [$bank_gate_master getName]} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {$sinks == 0} continue
+    $inst swapMaster $register_gate_master
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    incr moved_gates
+}
+detailed_placement
+puts "cts: $moved_gates register clock gates moved to their registers"
+
 # Build the tree
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
