@@ -25,7 +25,7 @@ CORNERS     := slow fast
 # Each stage's wall time and peak memory go to its .time file.
 TIMED       := /usr/bin/time -f "elapsed %e s, peak %M kB"
 
-.PHONY: cts route final clock-report clock-report-bad
+.PHONY: cts route route-repair final clock-report clock-report-bad
 
 cts: place
 	@$(STAGE) cts $(STAMPS)/cts $(CTS_DB) "$(TOOLS_KEY)" \
@@ -43,11 +43,21 @@ route: cts
 	        $(TIMED) -o $(PD)/5_route.time $(call run_or,$(SCRIPTS)/route.tcl,$(PD)/5_route.log)'
 	@cat $(PD)/5_route.rpt
 
+# Repair what remains on the routed database
+REPAIR_DB   := $(PD)/5_1_repair.odb
+route-repair: route
+	@$(STAGE) route-repair $(STAMPS)/route-repair $(REPAIR_DB) "$(TOOLS_KEY)" \
+	    $(ROUTE_DB) constraints/func.sdc $(COMMON_TCL) $(SCRIPTS)/route_repair.tcl -- \
+	    bash -c '$(OR_ENV) IN_DB=$(ROUTE_DB) OUT_DB=$(REPAIR_DB) REPORT=$(PD)/5_1_repair.rpt \
+	        SDC=constraints/func.sdc \
+	        $(TIMED) -o $(PD)/5_1_repair.time $(call run_or,$(SCRIPTS)/route_repair.tcl,$(PD)/5_1_repair.log)'
+	@cat $(PD)/5_1_repair.rpt
+
 # The sign-off configuration reads its copies under build/final.
-final: route
+final: route-repair
 	@$(STAGE) final $(STAMPS)/final $(FINAL_GDS) "$(TOOLS_KEY) $(shell klayout -v 2>/dev/null)" \
-	    $(ROUTE_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
-	    bash -c '$(OR_ENV) IN_DB=$(ROUTE_DB) OUT_DB=$(FINAL_DB) REPORT=$(PD)/6_final.rpt \
+	    $(REPAIR_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
+	    bash -c '$(OR_ENV) IN_DB=$(REPAIR_DB) OUT_DB=$(FINAL_DB) REPORT=$(PD)/6_final.rpt \
 	        TIMING=$(PD)/6_final_timing.rpt SDC=constraints/func.sdc \
 	        $(TIMED) -o $(PD)/6_final.time $(call run_or,$(SCRIPTS)/finish.tcl,$(PD)/6_final.log)'
 	@mkdir -p $(SIGNOFF_DIR)

@@ -104,6 +104,7 @@ write_def $work.def
 ::flow::write_report $report $fig
 dict for {key value} $fig { puts [format "route: %-28s %s" $key $value] }
 
+# Markers left here go to the repair stage, which fails if any remain
 if {$markers > 0} {
-    ::flow::fail "$markers router markers left, see $work.drc.rpt"
+    puts "route: $markers router markers left for the repair stage, see $work.drc.rpt"
 }
