@@ -10,9 +10,10 @@ SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 
 ![Placed layout, run r03](runs/placed.png)
 
-The design is **not signed off**. It is placed, with no clock tree, routing
-or GDS yet, and the sign-off command has so far judged only its function
-checks and, early, its constraints and taps.
+The design is **not signed off**. It is placed and has a clock tree, and
+routing is in progress in the flow's own stages; no GDS has been signed off
+and the whole sign-off run has not yet been made. The sign-off command has
+judged its function checks and, early, the constraints and taps.
 
 ## Targets
 
@@ -27,7 +28,8 @@ checks and, early, its constraints and taps.
 | Scan | full scan, at most 400 flops a chain | 32 chains of 252 to 253 flops | r03 | 9fe81e7 |
 | Pins | wide ports on the north edge in the fetch unit's order | 184 pins in order on M5 (layout check) | r03 | 9fe81e7 |
 | Layers | M1 to M7 for signals | not routed yet | none | none |
-| Hold | 8 ps uncertainty | not meaningful before the clock tree | none | none |
+| Hold | 8 ps uncertainty | +4.8 ps at the fast corner after the clock tree, 2,875 hold cells, placement parasitics | r05 | 215aaa7 |
+| Port-register clock spread | within 30 ps of the mean | 26.1 ps slow, 13.9 ps fast (first tree, placement parasitics) | r05 | c7a3986 |
 | Static IR drop | 2.5% per rail | not run | none | none |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | bench | d3c29fb |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | bench | d3c29fb |
@@ -77,21 +79,33 @@ threads so that they repeat exactly.
 Closed:
 
 - Specification, interface and review table, with the cases of both plan
-  reviews.
+  reviews (DR1 to DR11).
 - Full RTL at 8 tables, a reference model written from the specification,
   and a testbench of 11 runs that compares every port with the model every
   cycle. Bench, coverage and mutants pass in the sign-off command.
-- Synthesis, floorplan, power grid, scan swap and stitching, and placement,
-  with timing met at the slow corner with ideal clocks.
+- Synthesis, floorplan, power grid, scan swap and stitching, a scan-enable
+  buffer tree, and placement, with timing met at the slow corner.
+- Clock tree rooted in the middle of the north band, with setup and hold
+  met on placement parasitics.
+- Own checks: the layout checker (utilization, outline, keep-outs, pins,
+  macro orientation, channel density, chains, layers, Vt mix), the scan
+  shift simulation through all 32 chains, and the four-state reset
+  simulation of the RTL and the synthesized netlist. Each is seen to fail
+  on a bad case under `tests/cases/`.
+- ECO rehearsal for the two-entry allocation: 268 cells added and 37
+  resized of 56,076 (0.54%), on the clock-tree database.
 
 Open:
 
-- Clock tree, routing, GDS and the whole sign-off run in both modes.
-- Shift-mode timing: the flow holds `scan_en` at 0, and the placed
-  scan-enable net is a 2.4 ns serial buffer chain that was not yet judged.
-- Hold on the SRAM inputs after the clock tree (about 5,900 delay cells
-  estimated), the IR-drop run, the scan shift simulation, the four-state
-  reset simulation, and the late ECO and its rehearsal.
+- Detailed routing, the repair stage on the routed database, GDS and the
+  whole sign-off run in both modes. Until that run, `signoff/pending` lists
+  nothing, because nothing has been judged.
+- The clock report and the port-register spread on the routed, extracted
+  block.
+- The patched bench fails one directed check in the ECO rehearsal, because
+  that check assumes one allocation per mispredict. The ECO needs a bench
+  patch as well.
 - The channels are planned at 59% density against the 55% that the sizing
   rule asks, because the 1.5:1 outline at 53% leaves 23.2 um of the 24.9 um
-  needed. They are placed at 32% to 49%.
+  needed. They are placed at 32% to 50%.
+- The RTL is not frozen yet.
