@@ -56,6 +56,10 @@ replaces or repeats a check of `signoff`.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving its database under `build/flow/` |
 | `make check`, `make check-bad` | the floorplan and scan checker, and the cases under `tests/cases/` on which it must fail |
 | `make early` | `signoff run --early` on the globally placed database |
+| `make cts`, `make route`, `make route-repair`, `make final` | clock tree, routing, the repair stage on the routed database, and the final database, netlist, SDC, SPEF, GDS and picture |
+| `make signoff` | the whole sign-off run on the final layout, then the layout checker, the clock report, the scan shift simulation and the four-state reset simulation |
+| `make scan-sim`, `make xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on its case |
+| `make eco-rehearsal` | the two-entry allocation patch applied to a copy, benched, synthesized and sized against the layout |
 
 Each stage is redone when the content of its inputs changes. Runs use 8
 threads so that they repeat exactly.
