@@ -118,7 +118,7 @@ proc delay_clock_pin {iterm master} {
     set block [::flow::block]
     set index [incr ::gate_buffers]
     set buffer [odb::dbInst_create $block $master bank_clock_delay_$index]
-    set net [odb::dbNet_create $block bank_clock_delay_$index]
+    set net [odb::dbNet_create $block bank_clock_delay_net_$index]
     $net setSigType CLOCK
     set source [$iterm getNet]
     $iterm disconnect

@@ -48,11 +48,12 @@ proc ::hold::insert {iterm master} {
     variable count
     set block [::flow::block]
     incr count
-    while {[$block findInst hold_delay_$count] ne "NULL" || [$block findNet hold_delay_$count] ne "NULL"} {
+    while {[$block findInst hold_delay_$count] ne "NULL" || [$block findNet hold_delay_net_$count] ne "NULL"} {
         incr count
     }
+    # Instances and nets share one namespace in Verilog, so their names differ
     set cell [odb::dbInst_create $block $master hold_delay_$count]
-    set net [odb::dbNet_create $block hold_delay_$count]
+    set net [odb::dbNet_create $block hold_delay_net_$count]
     set source [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
