@@ -25,7 +25,7 @@ CORNERS     := slow fast
 # Each stage's wall time and peak memory go to its .time file.
 TIMED       := /usr/bin/time -f "elapsed %e s, peak %M kB"
 
-.PHONY: cts route route-repair final clock-report clock-report-bad
+.PHONY: cts route route-repair final clock-report clock-report-bad bumps
 
 cts: place
 	@$(STAGE) cts $(STAMPS)/cts $(CTS_DB) "$(TOOLS_KEY)" \
@@ -99,3 +99,8 @@ clock-report-bad:
 	        echo "$$case: the clock report failed, but not on $$expect"; exit 1; fi; \
 	    echo "$$case: failed on $$expect, as it must"; \
 	done
+
+# Bump feed points for the IR-drop check, from the power grid. The generated
+# file is committed, because the sign-off configuration includes it.
+bumps: floorplan
+	$(OR_ENV) IN_DB=$(FP_DB) OUT=signoff/tage.bumps.toml $(OR_RUN) $(SCRIPTS)/bumps.tcl

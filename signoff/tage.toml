@@ -1,5 +1,5 @@
 # Vulpecula-TAGE sign-off configuration
-include = "signoff/tage.limits.toml"
+include = ["signoff/tage.limits.toml", "signoff/tage.bumps.toml"]
 design = "design.json"
 
 [files]
