@@ -90,7 +90,8 @@ requirements.
      - medium
      - Bumps on a 50 um pitch modelled as 16 um pad footprints on the M9
        straps.
-     - The ``ir`` check of the first full sign-off run (not yet run).
+     - The ``ir`` check of the first full sign-off run, fed at the bump
+       footprints that ``make bumps`` writes (not yet run).
    * - DR9
      - Allocation merged into the per-table slot commands at U4 made the
        two-entry change copy the whole decision, over the 3% ECO bound.
