@@ -78,6 +78,20 @@ threads so that they repeat exactly.
 | `runs/` | run table, run records, layout pictures |
 | `tests/cases/` | bad inputs that the project's own checker must reject |
 
+## RTL freeze
+
+The RTL is frozen as of commit 2b73dc1, the last change under `rtl/`. The
+runs after it (placement, clock tree, and the sign-off command's logic and
+gate-simulation checks on the clock-tree netlist) called for no RTL change.
+A later change needs a reason from a report, a review finding or a failing
+test. The outline that 53% starting utilization at 1.5:1 gives for the
+frozen netlist is fixed from now on:
+
+| Item | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 231.120 | 153.360 | 35,444.6 |
+| Core | 226.800 | 149.040 | 33,802.3 |
+
 ## Status
 
 Closed:
@@ -112,4 +126,3 @@ Open:
 - The channels are planned at 59% density against the 55% that the sizing
   rule asks, because the 1.5:1 outline at 53% leaves 23.2 um of the 24.9 um
   needed. They are placed at 32% to 50%.
-- The RTL is not frozen yet.
