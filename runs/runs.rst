@@ -54,6 +54,39 @@ detailed routing, which no run below reached.
      - +2.3 after 83 hold cells
      - not reached
      - not reached
+   * - :doc:`r05_scan_enable_and_clock_tree`, first tree
+     - 638332d
+     - clock tree
+     - 8
+     - 56,076 placed
+     - not recorded
+     - +5.8
+     - 0
+     - -13.3 (one endpoint), 4,427 hold cells
+     - not reached
+     - not reached
+   * - :doc:`r05_scan_enable_and_clock_tree`, gates moved
+     - 215aaa7
+     - clock tree
+     - 8
+     - 54,400 placed
+     - not recorded
+     - +1.5
+     - 0
+     - +4.8, 2,875 hold cells
+     - not reached
+     - not reached
+   * - :doc:`r07_routing`
+     - 215aaa7
+     - detailed route, unfinished
+     - 8
+     - as above, 408 more hold cells
+     - not recorded
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global route)
+     - see record
 
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
