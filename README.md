@@ -10,10 +10,12 @@ SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 
 ![Placed layout, run r03](runs/placed.png)
 
-The design is **not signed off**. It is placed and has a clock tree, and
-routing is in progress in the flow's own stages; no GDS has been signed off
-and the whole sign-off run has not yet been made. The sign-off command has
-judged its function checks and, early, the constraints and taps.
+The design is **not signed off**. It is placed and has a clock tree;
+global routing is clean, but detailed routing had not converged when the
+last run stopped (4,052 markers after its third pass, run r07), so there is
+no GDS yet and the whole sign-off run has not been made. The sign-off
+command has judged the function checks, the constraints and taps early,
+and the logic and gate-simulation checks on the clock-tree netlist (r06).
 
 ## Targets
 
@@ -27,7 +29,7 @@ judged its function checks and, early, the constraints and taps.
 | Vt mix | SLVT at most 25% of cells | 19.3% after placement | r03 | 9fe81e7 |
 | Scan | full scan, at most 400 flops a chain | 32 chains of 252 to 253 flops | r03 | 9fe81e7 |
 | Pins | wide ports on the north edge in the fetch unit's order | 184 pins in order on M5 (layout check) | r03 | 9fe81e7 |
-| Layers | M1 to M7 for signals | not routed yet | none | none |
+| Layers | M1 to M7 for signals | global route on M2 to M7 with no overflow; detailed route unfinished | r07 | 215aaa7 |
 | Hold | 8 ps uncertainty | +4.8 ps at the fast corner after the clock tree, 2,875 hold cells, placement parasitics | r05 | 215aaa7 |
 | Port-register clock spread | within 30 ps of the mean | 26.1 ps slow, 13.9 ps fast (first tree, placement parasitics) | r05 | c7a3986 |
 | Static IR drop | 2.5% per rail | not run | none | none |
@@ -115,9 +117,11 @@ Closed:
 
 Open:
 
-- Detailed routing, the repair stage on the routed database, GDS and the
-  whole sign-off run in both modes. Until that run, `signoff/pending` lists
-  nothing, because nothing has been judged.
+- Detailed routing: the markers fell from 25,913 to 4,052 in three passes,
+  mostly M2 end-of-line and a steady 231 on M1 (r07). Then the repair stage
+  on the routed database, GDS and the whole sign-off run in both modes.
+  Until that run, `signoff/pending` lists nothing, because the layout
+  checks have not judged anything yet.
 - The clock report and the port-register spread on the routed, extracted
   block.
 - The patched bench fails one directed check in the ECO rehearsal, because
