@@ -196,3 +196,28 @@ proc ::flow::apply_dont_use {} {
 proc ::flow::free_hold_cells {} {
     ::unset_dont_use $::cfg::hold_buffers
 }
+
+# Counts the markers in a detailed router's report
+proc ::flow::router_markers {path} {
+    set markers 0
+    if {[file exists $path]} {
+        set fh [open $path]
+        foreach line [split [read $fh] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} { incr markers }
+        }
+        close $fh
+    }
+    return $markers
+}
+
+# Fills the empty sites of every row and reconnects the supplies
+proc ::flow::fill_rows {} {
+    variable vts
+    set fillers {}
+    foreach vt $vts {
+        lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+}

@@ -105,24 +105,11 @@ global_route -end_incremental
 detailed_route -output_drc $work.drc.rpt -verbose 1
 
 # Count router markers
-set markers 0
-if {[file exists $work.drc.rpt]} {
-    set fh [open $work.drc.rpt]
-    foreach line [split [read $fh] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} { incr markers }
-    }
-    close $fh
-}
+set markers [::flow::router_markers $work.drc.rpt]
 dict set fig drc_markers $markers
 
 # Fill and save before extraction, which drops the router's patches
-set fillers {}
-foreach vt $::flow::vts {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+::flow::fill_rows
 write_db $out_db
 
 # Time the result
