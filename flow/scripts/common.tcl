@@ -199,14 +199,15 @@ proc ::flow::free_hold_cells {} {
 
 # Counts the markers in a detailed router's report
 proc ::flow::router_markers {path} {
-    set markers 0
-    if {[file exists $path]} {
-        set fh [open $path]
-        foreach line [split [read $fh] "\n"] {
-            if {[string match "violation type:*" [string trim $line]]} { incr markers }
-        }
-        close $fh
+    if {![file exists $path]} {
+        fail "the router wrote no report at $path"
     }
+    set markers 0
+    set fh [open $path]
+    foreach line [split [read $fh] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $fh
     return $markers
 }
 
