@@ -31,8 +31,7 @@ global usage there. For part of the first two passes a second detailed
 route of the first clock tree shared the machine and took 20 GB of memory;
 it was stopped when free memory fell to 2 GB.
 
-The third pass was running when the session stopped, so the route ended
-there: there is no routed database, GDS or routed timing from this run.
+The fourth and fifth passes, which ended with no marker, are in r08.
 
 The second pass removed only a fifth of the markers. What remains is
 mostly on M2 (1,857 end-of-line keep-out, 434 end-of-line spacing, 212
@@ -46,10 +45,7 @@ shorts) and a steady 231 M1 spacing markers that no pass has changed:
    Short                0    212      6    107      0     14      1      1
    eolKeepOut           0   1857      0    131      0     89      0      3
 
-Signal routing starts at M2 here, so the M1 markers are probably between
-cell pins and the rails or pins of neighbouring cells, which rerouting
-alone may not mend. Their places were not read yet. The next
-run should read ``5_route.drc.rpt`` for the M1 markers' cells (the delay
-cells that the bulk hold repair puts at their endpoints' pins are the first
-suspects), and consider a higher global-route adjustment on M2, so that
-global routing leaves more of it free and spreads wiring onto M3.
+The later passes cleared all of these, the M1 markers included, so they
+were not read further. Each of the first three passes took 22 to 32
+minutes, so a higher global-route adjustment on M2, which would spread
+wiring onto M3, is worth trying to shorten the route.

@@ -76,17 +76,17 @@ detailed routing, which no run below reached.
      - +4.8, 2,875 hold cells
      - not reached
      - not reached
-   * - :doc:`r07_routing`
+   * - :doc:`r07_routing`, :doc:`r08_first_routed_layout`
      - 215aaa7
-     - detailed route, unfinished
+     - detailed route and finish, repair stage failed
      - 8
      - as above, 408 more hold cells
      - not recorded
-     - not timed
-     - not timed
-     - not timed
-     - 0 (global route)
-     - see record
+     - -40.7 (extracted)
+     - -837.5
+     - -0.2 (fast)
+     - 0
+     - 0 router markers
 
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.

@@ -8,20 +8,21 @@ blocks, allocating on a mispredict. Each table is two single-port 256x64
 SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
-![Placed layout, run r03](runs/placed.png)
+The design is **not signed off**. It is placed, clocked and routed with no
+router marker, and a GDS is streamed from the routed database (run r08),
+but the repair stage on the routed database failed, so setup misses by
+40.7 ps at the slow corner and hold by 0.2 ps at the fast corner. The whole
+sign-off run has not been made. The sign-off command has judged the
+function checks, the constraints and taps early, and the logic and
+gate-simulation checks on the clock-tree netlist (r06).
 
-The design is **not signed off**. It is placed and has a clock tree;
-global routing is clean, but detailed routing had not converged when the
-last run stopped (4,052 markers after its third pass, run r07), so there is
-no GDS yet and the whole sign-off run has not been made. The sign-off
-command has judged the function checks, the constraints and taps early,
-and the logic and gate-simulation checks on the clock-tree netlist (r06).
+![Routed layout, run r08](runs/routed.png)
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | WNS +44.8 ps, TNS 0 after placement, ideal clocks | r03 | 9fe81e7 |
+| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | WNS -40.7 ps, TNS -837.5 ps routed and extracted (+44.8 ps at placement, ideal clocks) | r08 (r03) | 215aaa7 (9fe81e7) |
 | Lookup latency | at most 6 cycles | 5 cycles in every bench run | bench | d3c29fb |
 | Update throughput | one update in 3 cycles under full lookup load | 2.20 cycles (workload); streams 1.42 to 3.00 | bench | d3c29fb |
 | Size | about 48,000 cells | 51,168 cells (synthesis), 16 SRAMs at 8 tables | r01, r03 | 9fe81e7 |
@@ -29,8 +30,8 @@ and the logic and gate-simulation checks on the clock-tree netlist (r06).
 | Vt mix | SLVT at most 25% of cells | 19.3% after placement | r03 | 9fe81e7 |
 | Scan | full scan, at most 400 flops a chain | 32 chains of 252 to 253 flops | r03 | 9fe81e7 |
 | Pins | wide ports on the north edge in the fetch unit's order | 184 pins in order on M5 (layout check) | r03 | 9fe81e7 |
-| Layers | M1 to M7 for signals | global route on M2 to M7 with no overflow; detailed route unfinished | r07 | 215aaa7 |
-| Hold | 8 ps uncertainty | +4.8 ps at the fast corner after the clock tree, 2,875 hold cells, placement parasitics | r05 | 215aaa7 |
+| Layers | M1 to M7 for signals | routed on M2 to M7, no overflow, no router marker, no antenna violation | r07, r08 | 215aaa7 |
+| Hold | 8 ps uncertainty | -0.2 ps at the fast corner routed and extracted (+4.8 ps after the clock tree), 3,283 hold cells | r08 (r05) | 215aaa7 |
 | Port-register clock spread | within 30 ps of the mean | 26.1 ps slow, 13.9 ps fast (first tree, placement parasitics) | r05 | c7a3986 |
 | Static IR drop | 2.5% per rail | not run | none | none |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | bench | d3c29fb |
@@ -117,11 +118,13 @@ Closed:
 
 Open:
 
-- Detailed routing: the markers fell from 25,913 to 4,052 in three passes,
-  mostly M2 end-of-line and a steady 231 on M1 (r07). Then the repair stage
-  on the routed database, GDS and the whole sign-off run in both modes.
-  Until that run, `signoff/pending` lists nothing, because the layout
-  checks have not judged anything yet.
+- The repair stage on the routed database stops with RSZ-0074, because a
+  database read back after detailed routing holds no global routes (r08).
+  Until it works, the routed layout misses setup by 40.7 ps and hold by
+  0.2 ps, and 90 pins exceed the libraries' 320 ps slew limit.
+- The whole sign-off run in both modes on the final layout, and with it
+  `signoff/pending`, which lists nothing until the layout checks have
+  judged something.
 - The clock report and the port-register spread on the routed, extracted
   block.
 - The patched bench fails one directed check in the ECO rehearsal, because
