@@ -51,5 +51,32 @@ estimate had read -44.2 ps. The report also lists 90 pins over the
 320 ps slew limit of the libraries, none over a capacitance limit. These
 misses are what the repair stage is for.
 
-The sign-off command's timing and layout groups were started on this
-layout; their results were not read before the session ended.
+The sign-off command's timing group, and its placement, macros, grid,
+routing, antenna and LVS checks, were run on this layout (``--only``, so
+the verdict is partial):
+
+============  ======  ===========================================================
+Check         Result  Figure
+============  ======  ===========================================================
+slack         FAIL    setup -40.7 ps at SS, 54 endpoints; hold -20.2 ps, 6
+                      endpoints from ``scan_in`` to a chain's first SI
+electrical    FAIL    62 to 74 pins over the 320 ps slew limit (worst 746 ps);
+                      22 input ports meet logic with no buffer
+parasitics    FAIL    3,189 nets without parasitics, all ``hold_delay`` nets
+                      that share their cell's name
+clocks        FAIL    one port register (``sweep_address[2]``) 65.6 ps from the
+                      mean against 58.8 ps; 41 register clock pins over 60 ps
+                      of slew at the typical corner
+corners, sdc, PASS
+constrained,
+exceptions
+placement,    PASS    LVS traced the GDS's metal to every pin; the SRAMs are
+macros, grid,         black boxes
+routing, lvs
+antenna       N/A     the kit has no antenna rules
+============  ======  ===========================================================
+
+Each miss is a row of ``signoff/pending``. The parasitics miss comes from
+the naming clash of r06, which this layout predates; the slack, slew and
+clock-slew misses are the repair stage's work. DRC had not finished when the
+results were read.
