@@ -122,9 +122,15 @@ Open:
   database read back after detailed routing holds no global routes (r08).
   Until it works, the routed layout misses setup by 40.7 ps and hold by
   0.2 ps, and 90 pins exceed the libraries' 320 ps slew limit.
-- The whole sign-off run in both modes on the final layout, and with it
-  `signoff/pending`, which lists nothing until the layout checks have
-  judged something.
+- The whole sign-off run in both modes. Its timing and layout groups were
+  run on the layout of r08, and every miss found there is a row of
+  `signoff/pending`: setup (-40.7 ps) and hold (-20.2 ps) slack, slew on 62
+  to 74 pins and 22 unbuffered input ports, parasitics missing on 3,189
+  `hold_delay` nets whose names clash with their cells (fixed in the stages,
+  not yet in a layout), one port register 65.6 ps from the clock mean
+  against 58.8 ps, and clock-pin slew of 127.9 ps against 60 ps. DRC,
+  power, IR, gate simulation of the final netlist and the project group
+  were not run on it.
 - The clock report and the port-register spread on the routed, extracted
   block.
 - The patched bench fails one directed check in the ECO rehearsal, because
