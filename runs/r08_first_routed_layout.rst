@@ -52,7 +52,7 @@ estimate had read -44.2 ps. The report also lists 90 pins over the
 misses are what the repair stage is for.
 
 The sign-off command's timing group, and its placement, macros, grid,
-routing, antenna and LVS checks, were run on this layout (``--only``, so
+routing, antenna, DRC and LVS checks, were run on this layout (``--only``, so
 the verdict is partial):
 
 ============  ======  ===========================================================
@@ -71,12 +71,12 @@ corners, sdc, PASS
 constrained,
 exceptions
 placement,    PASS    LVS traced the GDS's metal to every pin; the SRAMs are
-macros, grid,         black boxes
-routing, lvs
+macros, grid,         black boxes. DRC ran the flow's KLayout deck in 1,173 s
+routing, lvs,         with no marker beyond a stock block's
+drc
 antenna       N/A     the kit has no antenna rules
 ============  ======  ===========================================================
 
 Each miss is a row of ``signoff/pending``. The parasitics miss comes from
 the naming clash of r06, which this layout predates; the slack, slew and
-clock-slew misses are the repair stage's work. DRC had not finished when the
-results were read.
+clock-slew misses are the repair stage's work.

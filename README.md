@@ -128,9 +128,10 @@ Open:
   to 74 pins and 22 unbuffered input ports, parasitics missing on 3,189
   `hold_delay` nets whose names clash with their cells (fixed in the stages,
   not yet in a layout), one port register 65.6 ps from the clock mean
-  against 58.8 ps, and clock-pin slew of 127.9 ps against 60 ps. DRC,
-  power, IR, gate simulation of the final netlist and the project group
-  were not run on it.
+  against 58.8 ps, and clock-pin slew of 127.9 ps against 60 ps.
+  Placement, macros, grid, routing, DRC and LVS pass there. Power, IR,
+  gate simulation of the final netlist and the project group were not run
+  on it.
 - The clock report and the port-register spread on the routed, extracted
   block.
 - The patched bench fails one directed check in the ECO rehearsal, because
