@@ -33,7 +33,8 @@ gate-simulation checks on the clock-tree netlist (r06).
 | Layers | M1 to M7 for signals | routed on M2 to M7, no overflow, no router marker, no antenna violation | r07, r08 | 215aaa7 |
 | Hold | 8 ps uncertainty | -0.2 ps at the fast corner routed and extracted (+4.8 ps after the clock tree), 3,283 hold cells | r08 (r05) | 215aaa7 |
 | Port-register clock spread | within 30 ps of the mean | 26.1 ps slow, 13.9 ps fast (first tree, placement parasitics) | r05 | c7a3986 |
-| Static IR drop | 2.5% per rail | not run | none | none |
+| DRC and LVS | the flow's deck, pins traced | both pass in the sign-off command on the routed layout | r08 | 215aaa7 |
+| Static IR drop | 2.5% per rail, bump-fed, 1.5 mW per SRAM | not run | none | none |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | bench | d3c29fb |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | bench | d3c29fb |
 
