@@ -17,9 +17,8 @@ The first try stopped at once:
 
 The bulk hold repair and the bank-clock buffers gave each new net the name
 of its new cell. Verilog has one namespace for both, so no reader accepts
-the written netlist. The stages now name the nets apart, and the repair
-stage on the routed database renames such nets in databases built before
-that change (2,904 in this one). With the nets renamed in a copy:
+the written netlist. The stages now name the nets apart. For this check the
+2,904 clashing nets were renamed in a scratch copy of the database:
 
 ===========  ======  ============================================================
 Check        Result  Notes

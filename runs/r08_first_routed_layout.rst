@@ -78,5 +78,6 @@ antenna       N/A     the kit has no antenna rules
 ============  ======  ===========================================================
 
 Each miss is a row of ``signoff/pending``. The parasitics miss comes from
-the naming clash of r06, which this layout predates; the slack, slew and
+the naming clash of r06, which this layout predates and which a rebuild
+from the current stages avoids; the slack, slew and
 clock-slew misses are the repair stage's work.

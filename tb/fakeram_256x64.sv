@@ -10,7 +10,6 @@ module fakeram_256x64 (
   parameter BITS = 64;
   parameter WORD_DEPTH = 256;
   parameter ADDR_WIDTH = 8;
-  parameter corrupt_mem_on_X_p = 1;
 
   output reg [BITS-1:0] rd_out;
   input [ADDR_WIDTH-1:0] addr_in;

@@ -19,20 +19,6 @@ set block [::flow::block]
 set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
     -clock $::cfg::min_clock_layer-$::cfg::max_signal_layer
 
-# Rename nets that share a name with a cell
-# Verilog gives instances and nets one namespace, and an earlier stage's
-# cells and nets shared names, which no netlist reader accepts.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    set index 0
-    while {[$block findNet ${name}_net$index] ne "NULL"} { incr index }
-    $net rename ${name}_net$index
-    incr renamed
-}
-puts "route_repair: $renamed nets renamed apart from their cells"
-
 # Time the routed block on its own extraction
 set platform $::flow::platform
 proc extract_and_read {spef} {
