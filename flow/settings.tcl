@@ -68,10 +68,24 @@ namespace eval ::cfg {
     variable pdn_m89_width 1.6
     variable pdn_m89_pitch 10.8
 
+    # Slew and capacitance margins (percent) for repair_design: the routed
+    # extraction read up to twice the estimate on long nets (runs/r10).
+    variable slew_margin 20
+    variable cap_margin 20
+
     # Routing
     variable min_signal_layer M2
     variable max_signal_layer M7
     variable min_clock_layer M4
+    # Global-route capacity kept back, by layer (see the route stage).
+    variable layer_adjustments {
+        M2 0.40
+        M3 0.35
+        M4 0.25
+        M5 0.20
+        M6 0.15
+        M7 0.15
+    }
 
     # Scan
     variable scan_chains 32

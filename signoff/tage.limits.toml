@@ -74,3 +74,9 @@ max = 3.0
 [[goal]]
 figure = "bench_max_lookup_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 231.120 x 153.360 um at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 35444.5
+max = 35444.6

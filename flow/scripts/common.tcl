@@ -222,3 +222,58 @@ proc ::flow::fill_rows {} {
     global_connect
     check_placement -verbose
 }
+
+# Reads the constraints for a built tree
+# The port budgets count from the register nearest the mean clock arrival,
+# found when the SDC is read and on the parasitics of that moment. Sign-off
+# reads the SDC on its own extraction with the clocks propagated, so every
+# stage reads it again after the tree is built and after each change of
+# parasitic source; read once on the bare database, the scan inputs had
+# read 10 ps better hold in the flow than in sign-off (runs/r10).
+proc ::flow::read_constraints {sdc} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Registers on a timed path from an input port (the clock aside) or to an
+# output port: the port registers whose clock arrival sign-off holds to the
+# mean. On the r10 layout this found the 204 that sign-off counts.
+proc ::flow::port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ne "clk"} { lappend inputs $port }
+    }
+    set found [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set inst [[get_property $path endpoint] instance]
+        if {$inst ne "NULL" && [regexp {^(SDF|DFF|ASYNC_DFF)} [get_property $inst ref_name]]} {
+            dict set found [get_full_name $inst] [sta::sta_to_db_inst $inst]
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1000000] {
+        set pin [get_property $path startpoint]
+        if {[$pin is_top_level_port]} continue
+        set inst [$pin instance]
+        if {[regexp {^(SDF|DFF|ASYNC_DFF)} [get_property $inst ref_name]]} {
+            dict set found [get_full_name $inst] [sta::sta_to_db_inst $inst]
+        }
+    }
+    return [dict values $found]
+}
+
+# Repairs slew and load with both test inputs free
+# Each mode holds scan_en and test_mode by case analysis, and repair_design
+# passes over a net that the analysis holds constant. Sign-off still times
+# their slew: the test_mode net reached the far tiles through an INVx1 and a
+# BUFx2 at 710 ps (runs/r10). They are freed for the repair and held at 0
+# again after it.
+proc ::flow::repair_design_free {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $::cfg::slew_margin -cap_margin $::cfg::cap_margin
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}

@@ -55,6 +55,7 @@ puts [format "cts: root buffer at (%.2f, %.2f) um" \
 # inputs, held by case analysis in one mode or both, are left alone.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffers 0
+set port_buffer_cells {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk scan_en test_mode}} continue
     set net [$bterm getNet]
@@ -77,11 +78,51 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    # Timing repair would otherwise take the buffer out again.
+    lappend port_buffer_cells $buffer
+}
+
+# Buffer the output ports
+# The 11 scan_out bits came straight from a chain's last flop, and sign-off
+# wants a buffer at every switching port (runs/r10). Each output whose
+# driver is not already a buffer gets one at its pin; a tied output does
+# not switch and keeps its tie cell.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} continue
+    set index [incr output_buffers]
+    set buffer [odb::dbInst_create $block $port_buffer_master output_buffer_$index]
+    set inner [odb::dbNet_create $block output_buffer_net_$index]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffer_cells $buffer
+}
+
+# Timing repair would otherwise take the port buffers out again. Their
+# supply pins are joined first: global_connect passes over do-not-touch
+# cells.
+global_connect
+foreach buffer $port_buffer_cells {
     $buffer setDoNotTouch 1
 }
 detailed_placement
-puts "cts: $port_buffers input ports buffered"
+puts "cts: $port_buffers input ports and $output_buffers output ports buffered"
 
 # Take the SRAM clock pins off the tree
 # The tree builder gives macro sinks a tree of their own, which clocked the
@@ -140,10 +181,9 @@ foreach {iterm net} $sram_clocks {
     $iterm connect $net
 }
 
-# Re-read the constraints for the built tree
-set ::clock_tree_built 1
-source $sdc
-set_propagated_clock [all_clocks]
+# Re-read the constraints for the built tree, on its parasitics
+estimate_parasitics -placement
+::flow::read_constraints $sdc
 
 # Split the long leaf nets
 # The update engine's registers sit by the tiles that they feed, so the leaf
@@ -215,11 +255,11 @@ puts "cts: $leaf_nets_split leaf nets split with $leaf_buffers buffers"
 # and the SRAM fired up to 190 ps ahead of the flops, taking that time from
 # the gate's enable path. Buffers in front of each bank gate's clock pin
 # bring its SRAM to the flops' mean arrival at the slow corner.
-proc delay_clock_pin {iterm master} {
+proc delay_clock_pin {iterm master {prefix bank_clock_delay} {counter ::gate_buffers}} {
     set block [::flow::block]
-    set index [incr ::gate_buffers]
-    set buffer [odb::dbInst_create $block $master bank_clock_delay_$index]
-    set net [odb::dbNet_create $block bank_clock_delay_net_$index]
+    set index [incr $counter]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
     $net setSigType CLOCK
     set source [$iterm getNet]
     $iterm disconnect
@@ -266,12 +306,106 @@ puts [format "cts: %d buffers ahead of the bank gates, SRAMs %.1f to %+.1f ps fr
 
 detailed_placement
 
+# Balance the port registers
+# Sign-off holds every register on a port path to within 5% of the period
+# (58.8 ps) of the mean arrival. The eight sweep_address registers came
+# 62 ps late at the slow corner (runs/r10): the builder gave the eight
+# sinks of their gate a two-level tree of their own, below five of its
+# delay buffers. A port register more than port_target late whose gate
+# clocks few sinks gets them all straight on the gate's output, which drops
+# those levels; one more than port_target early gets a buffer ahead of its
+# clock pin.
+proc gate_above {inst} {
+    set iterm [$inst findITerm CLK]
+    while {1} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver getInst] }
+        if {![string match BUF* $master]} { return "" }
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+# The buffers and sink pins below a gate's output
+proc gate_subtree {gate} {
+    set buffers {}
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $buffers $sinks]
+}
+proc flatten_gate {gate} {
+    lassign [gate_subtree $gate] buffers sinks
+    set top [[$gate findITerm GCLK] getNet]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $top
+    }
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    return [llength $buffers]
+}
+set port_target 30.0
+set port_flatten_max 24
+set port_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_gates_flattened 0
+set port_buffers_removed 0
+set port_delay_buffers 0
+estimate_parasitics -placement
+set port_registers [::flow::port_registers]
+proc port_spread {registers mean} {
+    set offsets [lmap inst $registers { expr {[late_arrival $inst CLK] - $mean} }]
+    return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+lassign [port_spread $port_registers $flop_mean] low high
+puts [format "cts: %d port registers, %+.1f to %+.1f ps from the flops' mean before balancing" \
+    [llength $port_registers] $low $high]
+set flattened {}
+foreach inst $port_registers {
+    set offset [expr {[late_arrival $inst CLK] - $flop_mean}]
+    if {$offset > $port_target} {
+        set gate [gate_above $inst]
+        if {$gate eq "" || [dict exists $flattened [$gate getName]]} continue
+        lassign [gate_subtree $gate] buffers sinks
+        if {[llength $buffers] == 0 || [llength $sinks] > $port_flatten_max} continue
+        dict set flattened [$gate getName] 1
+        incr port_buffers_removed [flatten_gate $gate]
+        incr port_gates_flattened
+    } elseif {$offset < -$port_target} {
+        delay_clock_pin [$inst findITerm CLK] $port_delay_master port_clock_delay ::port_delay_buffers
+    }
+}
+estimate_parasitics -placement
+lassign [port_spread $port_registers $flop_mean] low high
+puts [format "cts: %d gates flattened (%d buffers removed), %d delay buffers; port registers %+.1f to %+.1f ps from the mean" \
+    $port_gates_flattened $port_buffers_removed $port_delay_buffers $low $high]
+detailed_placement
 
 # Repair on the propagated clock
 estimate_parasitics -placement
+::flow::read_constraints $sdc
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-repair_design
+::flow::repair_design_free
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0

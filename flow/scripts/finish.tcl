@@ -10,9 +10,6 @@ set timing [::flow::env TIMING]
 set base [file rootname $out_db]
 
 ::flow::load_db $in_db
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # Write the final database and views
 global_connect
@@ -27,7 +24,6 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical $base.v
-write_sdc -no_timestamp $base.sdc
 
 # Stream the GDS
 # The technology file is a run-time copy whose LEF paths count from the
@@ -67,6 +63,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $base.spef
 read_spef -corner slow $base.spef
 read_spef -corner fast $base.spef
+# The constraints are read on the extraction, as sign-off reads them: read
+# on the bare database, this report's hold read +0.1 ps where sign-off read
+# -10.4 ps (runs/r10).
+::flow::read_constraints $sdc
+write_sdc -no_timestamp $base.sdc
 
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]

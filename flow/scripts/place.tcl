@@ -24,11 +24,10 @@ repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 detailed_placement
 
-# Repair slew and load with scan_en free, so that its top net is buffered too
-unset_case_analysis [get_ports scan_en]
+# Repair slew and load with scan_en and test_mode free, so that their nets
+# are buffered too
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+::flow::repair_design_free
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0

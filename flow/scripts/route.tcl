@@ -11,9 +11,7 @@ set timing [::flow::env TIMING]
 set work [file rootname $out_db]
 
 ::flow::load_db $in_db
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+::flow::read_constraints $sdc
 ::flow::apply_dont_use
 ::set_dont_use *_ASAP7_75t_SL
 
@@ -21,7 +19,14 @@ set block [::flow::block]
 set signal_layers $::cfg::min_signal_layer-$::cfg::max_signal_layer
 set clock_layers $::cfg::min_clock_layer-$::cfg::max_signal_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Capacity kept back on each layer
+# One flat 0.25 on r10 left M2 at 38% and M3 at 32% of their capacity, the
+# upper layers far less, and detailed routing began with 26,262 violations,
+# most on M2 and M3 where every pin is reached. M2 and M3 keep more back
+# here, so that global routing moves long runs up a layer.
+foreach {layer adjustment} $::cfg::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route globally, failing on any overflow
 proc route_globally {args} {
@@ -33,6 +38,7 @@ proc route_globally {args} {
 pin_access
 route_globally -congestion_report_file $work.congestion.rpt -verbose
 estimate_parasitics -global_routing
+::flow::read_constraints $sdc
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set fig [dict create]
@@ -48,7 +54,7 @@ dict set fig grt_hold_wns_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_sla
 # EST-0104 for the rest of the session (runs/r09).
 set before [llength [$block getInsts]]
 set setup_margin [::flow::env SETUP_MARGIN 10]
-repair_design
+::flow::repair_design_free
 route_globally -start_incremental
 detailed_placement
 route_globally -end_incremental -congestion_report_file $work.congestion_design.rpt
@@ -58,6 +64,14 @@ route_globally -start_incremental
 detailed_placement
 route_globally -end_incremental -congestion_report_file $work.congestion_setup.rpt
 estimate_parasitics -global_routing
+# Setup repair resizes and buffers on the critical paths; slew and load are
+# repaired once more after it, with the same margins.
+::flow::repair_design_free
+route_globally -start_incremental
+detailed_placement
+route_globally -end_incremental -congestion_report_file $work.congestion_design2.rpt
+estimate_parasitics -global_routing
+::flow::read_constraints $sdc
 dict set fig grt_setup_cells_added [expr {[llength [$block getInsts]] - $before}]
 
 # Repair hold on global-route parasitics
