@@ -47,7 +47,8 @@ route: cts
 REPAIR_DB   := $(PD)/5_1_repair.odb
 route-repair: route
 	@$(STAGE) route-repair $(STAMPS)/route-repair $(REPAIR_DB) "$(TOOLS_KEY)" \
-	    $(ROUTE_DB) constraints/func.sdc $(COMMON_TCL) $(SCRIPTS)/route_repair.tcl -- \
+	    $(ROUTE_DB) constraints/func.sdc $(COMMON_TCL) $(SCRIPTS)/route_repair.tcl \
+	    $(SCRIPTS)/hold.tcl $(SCRIPTS)/eco_round.tcl -- \
 	    bash -c 'for phase in analyse apply; do \
 	        $(OR_ENV) IN_DB=$(ROUTE_DB) OUT_DB=$(REPAIR_DB) REPORT=$(PD)/5_1_repair.rpt \
 	            SDC=constraints/func.sdc SWAPS=$(PD)/5_1_repair.swaps PHASE=$$phase \

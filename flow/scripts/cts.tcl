@@ -341,8 +341,10 @@ proc gate_subtree {gate} {
             if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set inst [$iterm getInst]
             if {[string match BUF* [[$inst getMaster] getName]]} {
+                # The builder's dummy loads are buffers with no output net
                 lappend buffers $inst
-                lappend nets [[$inst findITerm Y] getNet]
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
             } else {
                 lappend sinks $iterm
             }
@@ -360,7 +362,7 @@ proc flatten_gate {gate} {
     foreach buffer $buffers {
         set net [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
     }
     return [llength $buffers]
 }

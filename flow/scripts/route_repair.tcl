@@ -1,21 +1,19 @@
 # Routed-database repair stage
 #
-# Swaps the threshold voltage of cells on failing setup and hold paths of
-# the routed block. A swap keeps the cell's footprint and pins, so the wiring stays as
-# it is and no router runs. Buffering and resizing after routing need an
-# incremental detailed route; on this block the first attempt, after a
-# fresh global route, started with 947,290 violations and 28 GB and was
-# stopped (runs/r09), so those repairs are made at global route instead.
-#
 # The stage runs twice. PHASE=analyse times the block on its own extraction,
-# chooses the swaps and writes them to SWAPS; extraction drops the router's
+# chooses threshold-voltage swaps for the failing setup and hold paths and
+# writes them to SWAPS, with the extraction; extraction drops the router's
 # patches, so that session writes no database. PHASE=apply reads the routed
-# database afresh, makes the listed swaps, joins the supply pins of
-# do-not-touch cells and writes the result with its patches (the first
-# version wrote the database after extraction, and sign-off then found
-# 23,333 M2 minimum-area markers, runs/r10).
-
+# database afresh with that extraction, makes the swaps, and then repairs
+# what remains (slew, capacitance and hold) in one ECO round: an incremental
+# global route, new cells placed with every other cell locked, the wires of
+# the changed nets destroyed, and an incremental detailed route. The
+# first trial of a detailed route after routing, on r09, began with a fresh
+# global route of every net, so the router took the whole block as changed
+# and stopped at 947,290 violations and 28 GB.
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
+source $::env(REPO_ROOT)/flow/scripts/hold.tcl
+source $::env(REPO_ROOT)/flow/scripts/eco_round.tcl
 
 set in_db [::flow::env IN_DB]
 set out_db [::flow::env OUT_DB]
@@ -26,9 +24,6 @@ set swaps_file [::flow::env SWAPS]
 set phase [::flow::env PHASE]
 
 ::flow::load_db $in_db
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 ::flow::apply_dont_use
 set block [::flow::block]
 set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
@@ -63,6 +58,13 @@ proc connect_supply_pins {block} {
 }
 
 if {$phase eq "apply"} {
+    # Time the routed block on the analyse phase's extraction
+    read_spef -corner slow $work.before.spef
+    read_spef -corner fast $work.before.spef
+    ::flow::read_constraints $sdc
+    set fig [dict create]
+
+    # Apply the listed swaps
     set fh [open $swaps_file]
     set lines [split [string trim [read $fh]] "\n"]
     close $fh
@@ -82,13 +84,56 @@ if {$phase eq "apply"} {
         $inst swapMaster $master
         incr swapped
     }
+    dict set fig applied_swaps $swapped
+
+    # Count what the swaps leave
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    set hold_margin [::flow::env HOLD_MARGIN 5]
+    set hold_short 0
+    foreach mode_value {0 1} {
+        set_case_analysis $mode_value [get_ports scan_en]
+        set_case_analysis $mode_value [get_ports test_mode]
+        foreach iterm [::hold::endpoints] {
+            set pin [sta::find_pin "[::flow::plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+            set hold [get_property $pin slack_min]
+            if {$hold ne "" && abs($hold) < 1e6 && $hold < $hold_margin} { incr hold_short }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    dict set fig eco_slew_violations $slews
+    dict set fig eco_capacitance_violations $caps
+    dict set fig eco_hold_endpoints $hold_short
+    puts "route_repair: $swapped swaps applied; $slews slew, $caps capacitance violations and $hold_short hold endpoints under $hold_margin ps left"
+
+    if {$slews + $caps + $hold_short > 0} {
+        set snapshot [::eco::snapshot]
+        ::eco::open_route
+
+        # Repair slew, load and hold
+        ::set_dont_use *_ASAP7_75t_SL
+        ::flow::repair_design_free
+        ::flow::free_hold_cells
+        set ::hold::estimate ""
+        lassign [::hold::repair $hold_margin] added left
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+        lassign [::hold::repair $hold_margin] shift_added shift_left
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+        dict set fig eco_hold_cells [expr {$added + $shift_added}]
+
+        set fig [dict merge $fig [::eco::close_route $snapshot $work]]
+    }
+
     set pins [connect_supply_pins $block]
+    dict set fig supply_pins_connected $pins
     write_db $out_db
     set fh [open $report a]
-    puts $fh [format "%-32s %s" applied_swaps $swapped]
-    puts $fh [format "%-32s %s" supply_pins_connected $pins]
+    dict for {key value} $fig { puts $fh [format "%-32s %s" $key $value] }
     close $fh
-    puts "route_repair: $swapped swaps applied, $pins supply pins connected, $out_db written"
+    dict for {key value} $fig { puts [format "route_repair: %-28s %s" $key $value] }
     exit
 }
 if {$phase ne "analyse"} {
@@ -102,12 +147,7 @@ proc extract_and_read {spef} {
     write_spef $spef
     read_spef -corner slow $spef
     read_spef -corner fast $spef
-    # The port budgets count from the register nearest the mean clock
-    # arrival, found when the SDC is read: read again on the extraction, as
-    # sign-off reads it. Read on the bare database, the input paths had
-    # read 10 ps better hold than in sign-off (runs/r10).
-    read_sdc $::sdc
-    set_propagated_clock [all_clocks]
+    ::flow::read_constraints $::sdc
 }
 define_process_corner -ext_model_index 0 X
 extract_and_read $work.before.spef
