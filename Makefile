@@ -154,3 +154,8 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $${status:-0}
 include eco/eco.mk
+
+# Pin-order table from the final database; the generated file is committed
+.PHONY: pin-order
+pin-order: final
+	$(OR_ENV) IN_DB=$(FINAL_DB) OUT=doc/pin_order.csv $(OR_RUN) $(SCRIPTS)/pin_order.tcl

@@ -3,7 +3,7 @@
 #   make cts             clock tree, repair, hold              build/flow/pd/4_cts.odb
 #   make route           global and detailed route, fill       build/flow/pd/5_route.odb
 #   make final           final database, netlist, SDC, GDS     build/flow/pd/6_final.*
-#   make clock-report    skew, insertion, port spread, slew    build/flow/pd/clock_report.rpt
+#   make clock-report    skew, insertion, port registers, slew build/flow/pd/clock_report.rpt
 #   make clock-report-bad  the clock report seen failing on tests/cases/clock/
 #
 # Included by the top-level Makefile, whose variables and run_or it uses.
@@ -68,7 +68,10 @@ final: route-repair
 	@cp $(FINAL_GDS) $(SIGNOFF_DIR)/tage.gds
 	@cat $(PD)/6_final.rpt
 
-# One session for each mode and corner, on the extracted final block.
+# One session for each mode and corner, on the extracted final block. The
+# SDC sets no clock-path slew limit, so every tree pin is held to the
+# cells' Liberty max_transition (320 ps).
+CLOCK_SLEW_LIMIT_PS ?= 320
 clock-report: final
 	@$(STAGE) clock-report $(STAMPS)/clock-report $(CLOCK_RPT) "$(TOOLS_KEY)" \
 	    $(FINAL_DB) $(PD)/6_final.spef constraints/func.sdc constraints/shift.sdc \
@@ -77,6 +80,7 @@ clock-report: final
 	        for mode in $(MODES); do for corner in $(CORNERS); do \
 	            echo "clock-report: $$mode $$corner"; \
 	            $(OR_ENV) IN_DB=$(FINAL_DB) SPEF=$(PD)/6_final.spef MODE=$$mode CORNER=$$corner \
+                CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
 	                SDC=constraints/$$mode.sdc REPORT=$(PD)/clock_$${mode}_$$corner.rpt \
 	                $(OR_RUN) $(CLOCK_TCL) > $(PD)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 	            grep -E "^(PASS|FAIL)" $(PD)/clock_$${mode}_$$corner.log || true; \

@@ -71,9 +71,6 @@ proc check {name ok detail} {
 proc is_register {inst} {
     return [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]
 }
-proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
 proc sta_pin {iterm} {
     return [sta::find_pin "[::flow::plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
 }
@@ -124,6 +121,19 @@ result insertion_min_ps [format %.1f $low]
 result insertion_max_ps [format %.1f $high]
 result register_skew_ps [format %.1f [expr {$high - $low}]]
 
+# Compare the mean with sign-off's
+# The SDC sources the sign-off helpers for its port budgets. Their mean must
+# match the one above, or the port figure below is not sign-off's.
+set clock [lindex [all_clocks] 0]
+if {[info commands mean_clock_arrival] eq ""} {
+    check arrival_mean 0 "the SDC does not source the sign-off clock arrival helpers"
+} else {
+    set signoff_mean [mean_clock_arrival [get_name $clock]]
+    result signoff_mean_ps [format %.1f $signoff_mean]
+    check arrival_mean [expr {abs($signoff_mean - $register_mean) < 0.1}] \
+        [format "mean register arrival %.1f ps, sign-off's %.1f ps" $register_mean $signoff_mean]
+}
+
 if {[dict size $sram_arrival]} {
     lassign [stats [dict values $sram_arrival]] count mean low high
     result srams_clocked $count
@@ -134,62 +144,32 @@ if {[dict size $sram_arrival]} {
     result srams_clocked 0
 }
 
-# Find the north-edge port registers
-# Registers that a north port reaches through buffers and inverters only.
-set port_registers {}
-set port_count 0
-foreach bterm [$block getBTerms] {
-    if {![regexp {^(upd|req|redir|rsp)_} [$bterm getName]]} continue
-    incr port_count
-    set nets [list [$bterm getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$bterm getIoType] eq "INPUT"} {
-                if {![$iterm isInputSignal]} continue
-                if {[is_register $inst]} {
-                    dict set port_registers [$inst getName] [$bterm getName]
-                } elseif {[is_repeater $inst]} {
-                    lappend nets [[$inst getFirstOutput] getNet]
-                }
-            } else {
-                if {![$iterm isOutputSignal]} continue
-                if {[is_register $inst]} {
-                    dict set port_registers [$inst getName] [$bterm getName]
-                } elseif {[is_repeater $inst]} {
-                    foreach input [$inst getITerms] {
-                        if {[$input isInputSignal]} { lappend nets [$input getNet] }
-                    }
-                }
-            }
-        }
-    }
+# Report the port registers
+# Sign-off holds every register on a timed path from an input port or to an
+# output port, through any depth of logic, to 5% of the period from the mean
+# arrival of all registers. In shift mode sign-off sees only the few ungated
+# registers clocked. Here the port registers are found with the gates freed.
+set port_limit [expr {0.05 * [get_property $clock period]}]
+set port_offsets {}
+foreach inst [::flow::port_registers] {
+    set time [dict get $register_arrival [$inst getName]]
+    dict set port_offsets [::flow::plain_name $inst] [expr {$time - $register_mean}]
 }
-
-# Report the spread at the port registers
-set port_limit [::flow::env PORT_SPREAD_LIMIT_PS 30]
-set port_times {}
-dict for {name port} $port_registers {
-    if {[dict exists $register_arrival $name]} {
-        lappend port_times [dict get $register_arrival $name]
-    }
-}
-result north_ports $port_count
-result ports_with_register [llength [lsort -unique [dict values $port_registers]]]
-result port_registers [llength $port_times]
-if {[llength $port_times]} {
-    lassign [stats $port_times] count mean low high
-    set deviation [expr {max($high - $mean, $mean - $low)}]
-    result port_arrival_mean_ps [format %.1f $mean]
-    result port_spread_ps [format %.1f [expr {$high - $low}]]
-    result port_deviation_ps [format %.1f $deviation]
-    result port_mean_from_registers_ps [format %+.1f [expr {$mean - $register_mean}]]
-    check port_spread [expr {$deviation <= $port_limit}] \
-        [format "port registers within %.1f ps of their mean (limit %s)" $deviation $port_limit]
+result port_registers [dict size $port_offsets]
+if {[dict size $port_offsets]} {
+    set ranked [lsort -real -decreasing -index 1 [lmap {name offset} $port_offsets { list $name [expr {abs($offset)}] }]]
+    lassign [lindex $ranked 0] worst port_skew
+    lassign [stats [dict values $port_offsets]] count mean low high
+    result port_offset_min_ps [format %+.1f $low]
+    result port_offset_max_ps [format %+.1f $high]
+    result port_skew_ps [format %.1f $port_skew]
+    result port_skew_register $worst
+    result port_skew_limit_ps [format %.1f $port_limit]
+    check port_skew [expr {$port_skew <= $port_limit}] \
+        [format "%d port registers, worst %s at %.1f ps from the mean arrival (limit %.1f)" \
+            $count $worst $port_skew $port_limit]
 } else {
-    check port_spread 0 "no port register found"
+    check port_skew 0 "no port register found"
 }
 
 # Walk the clock network from the clk port
