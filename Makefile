@@ -141,17 +141,38 @@ ci: bench ci-flow early
 clean-flow:
 	rm -rf $(BUILD)/synth $(PD) $(STAMPS)
 include flow/backend.mk
+include flow/views.mk
 include flow/verify.mk
 
-# Whole sign-off on the final layout, then the project's own checks. The
-# run's figures are added to runs/signoff.csv.
+# Whole sign-off: the original layout, then the ECO applied to it, each by
+# the sign-off command and the project's own checks. Each run's figures are
+# recorded in runs/signoff.csv under its own name.
 SIGNOFF_JOBS ?= 12
-signoff: final
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-original || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-original: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/tage || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-sim DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $${status:-0}
+
+# The ECO's sign-off runs in the patched copy, whose RTL, model, bench and
+# specification carry the patches; its recorded figures are copied back.
+signoff-eco: eco-final
+	cd $(ECO_COPY) && signoff run signoff/tage_eco.toml -j $(SIGNOFF_JOBS) --record \
+	    --out $(REPO)/build/signoff/tage_eco || status=1; \
+	{ grep -v '^tage_eco,' runs/signoff.csv; grep '^tage_eco,' $(ECO_COPY)/runs/signoff.csv; } > runs/signoff.csv.new \
+	    && mv runs/signoff.csv.new runs/signoff.csv || status=1; \
+	$(MAKE) --no-print-directory check CHECK_DB=$(ECO_FINAL)/tage_eco.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report-eco || status=1; \
+	$(MAKE) --no-print-directory scan-sim DB=$(ECO_FINAL)/tage_eco.odb VERIFY=build/verify/eco || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO_COPY) xcheck BUILD=build/synth VERIFY=$(REPO)/build/verify/eco || status=1; \
 	exit $${status:-0}
 include eco/eco.mk
 

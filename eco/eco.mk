@@ -1,7 +1,88 @@
-# ECO rehearsal
+# ECO of the two-entry allocation
 
-.PHONY: eco-rehearsal
+ECO_DIR          := build/eco
+ECO_STAMPS       := $(ECO_DIR)/stamps
+ECO_COPY         := $(ECO_DIR)/copy
+ECO_NETLIST      := $(ECO_COPY)/build/synth/synth/results/asap7/tage/base/1_2_yosys.v
+ECO_PATCHES      := $(wildcard eco/two_entry_allocation*.patch)
+ECO_COMMIT       := $(shell git rev-parse HEAD 2>/dev/null)
+ECO_LIBRARY      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_PD           := $(ECO_DIR)/pd
+ECO_CONES        := $(ECO_PD)/tage_eco.cones.json
+ECO_DB           := $(ECO_PD)/tage_eco.odb
+ECO_FINAL        := $(ECO_DIR)/final
+ECO_GDS          := $(ECO_FINAL)/tage_eco.gds
+ECO_LIMIT        := 3
+# The layout and synthesis that the ECO patches
+ECO_BASE_DB      ?= $(SIGNOFF_DIR)/tage.odb
+ECO_BASE_SPEF    ?= $(PD)/6_final.spef
+ECO_BASE_NETLIST ?= $(NETLIST)
+# The ECO route runs beside other layout runs, so it takes fewer threads.
+ECO_THREADS      ?= 4
 
-# Size the two-entry allocation ECO against the current layout
+.PHONY: eco-synth eco eco-final eco-verify eco-rehearsal
+
+# Synthesize a patched copy of the committed tree
+eco-synth:
+	@$(STAGE) eco-synth $(ECO_STAMPS)/eco-synth $(ECO_NETLIST) "$(TOOLS_KEY) $(ECO_COMMIT)" \
+	    $(ECO_PATCHES) $(wildcard eco/apply.sh) flow/config.mk -- \
+	    bash -c 'rm -rf $(ECO_COPY) && mkdir -p $(ECO_DIR) && \
+	        if [[ -x eco/apply.sh ]]; then eco/apply.sh $(ECO_COPY); \
+	        else mkdir -p $(ECO_COPY) && git archive HEAD | tar -x -C $(ECO_COPY) && \
+	            (cd $(ECO_COPY) && patch -p1 --batch < $(REPO)/eco/two_entry_allocation.patch); fi && \
+	        echo "eco-synth: synthesizing $(ECO_COPY)" && \
+	        make -C $(ECO_COPY) --no-print-directory synth BUILD=build/synth THREADS=8 \
+	            > $(ECO_DIR)/synth.log 2>&1 || { tail -30 $(ECO_DIR)/synth.log; exit 1; }'
+	@grep '^synth:' $(ECO_DIR)/synth.log || true
+
+# Copy the changed cones into the routed database and route them
+eco: eco-synth
+	@for file in $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_BASE_NETLIST); do \
+	    [[ -f $$file ]] || { echo "eco: $$file is missing (make final builds it)"; exit 1; }; done
+	@mkdir -p $(ECO_PD)
+	@$(STAGE) eco-cones $(ECO_STAMPS)/eco-cones $(ECO_CONES) "$(ECO_LIBRARY)" \
+	    $(ECO_BASE_NETLIST) $(ECO_NETLIST) eco/eco_cones.py eco/netlist_diff.py -- \
+	    bash -c 'python3 eco/eco_cones.py $(ECO_BASE_NETLIST) $(ECO_NETLIST) --library $(ECO_LIBRARY) \
+	        --output $(ECO_CONES) > $(ECO_PD)/tage_eco.cones.log 2>&1 \
+	        || { tail -30 $(ECO_PD)/tage_eco.cones.log; exit 1; }'
+	@grep '^eco_cones:' $(ECO_PD)/tage_eco.cones.log
+	@$(STAGE) eco $(ECO_STAMPS)/eco $(ECO_DB) "$(TOOLS_KEY) THREADS=$(ECO_THREADS)" \
+	    $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_CONES) constraints/func.sdc $(COMMON_TCL) \
+	    eco/eco_stage.tcl $(SCRIPTS)/eco_round.tcl $(SCRIPTS)/hold.tcl -- \
+	    bash -c 'rm -f $(ECO_DB) && $(OR_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_DB) SPEF=$(ECO_BASE_SPEF) \
+	        CONES=$(ECO_CONES) SDC=constraints/func.sdc REPORT=$(ECO_PD)/tage_eco.rpt \
+	        TIMING=$(ECO_PD)/tage_eco_timing.rpt THREADS=$(ECO_THREADS) \
+	        $(TIMED) -o $(ECO_PD)/tage_eco.time \
+	        $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/eco_stage.tcl > $(ECO_PD)/tage_eco.log 2>&1 \
+	        || { tail -40 $(ECO_PD)/tage_eco.log; echo "failed: see $(ECO_PD)/tage_eco.log"; exit 1; }'
+	@cat $(ECO_PD)/tage_eco.rpt
+
+# Final views of the ECO, then its size and the frozen layout checked
+# against the original database
+eco-final: eco
+	@mkdir -p $(ECO_FINAL)
+	@$(STAGE) eco-final $(ECO_STAMPS)/eco-final $(ECO_GDS) "$(TOOLS_KEY) $(shell klayout -v 2>/dev/null)" \
+	    $(ECO_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
+	    bash -c '$(OR_ENV) IN_DB=$(ECO_DB) OUT_DB=$(ECO_FINAL)/tage_eco.odb REPORT=$(ECO_FINAL)/tage_eco.rpt \
+	        TIMING=$(ECO_FINAL)/tage_eco_timing.rpt SDC=constraints/func.sdc \
+	        $(TIMED) -o $(ECO_FINAL)/tage_eco.time $(call run_or,$(SCRIPTS)/finish.tcl,$(ECO_FINAL)/tage_eco.log)'
+	@cat $(ECO_FINAL)/tage_eco.rpt
+	@for side in original:$(ECO_BASE_DB) eco:$(ECO_FINAL)/tage_eco.odb; do \
+	    IN_DB=$${side#*:} OUT=$(ECO_FINAL)/layout_$${side%%:*}.txt \
+	        $(OR_RUN) eco/eco_layout.tcl > $(ECO_FINAL)/layout_$${side%%:*}.log 2>&1 \
+	        || { tail -20 $(ECO_FINAL)/layout_$${side%%:*}.log; exit 1; }; \
+	done
+	@python3 eco/eco_compare.py $(ECO_FINAL)/layout_original.txt $(ECO_FINAL)/layout_eco.txt \
+	    --limit-percent $(ECO_LIMIT) | tee $(ECO_FINAL)/tage_eco.compare.txt; exit $${PIPESTATUS[0]}
+
+# Compare the ECO netlist with the patched synthesis on random patterns
+eco-verify: eco-final
+	@python3 eco/eco_verify.py $(ECO_FINAL)/tage_eco.v $(ECO_NETLIST) --library $(ECO_LIBRARY) \
+	    | tee $(ECO_FINAL)/tage_eco.verify.txt; exit $${PIPESTATUS[0]}
+
+# Size the patch against the current layout
+# The rehearsal clears build/eco first, so it stops while an ECO is there.
 eco-rehearsal:
+	@if [[ -e $(ECO_PD) || -e $(ECO_FINAL) ]]; then \
+	    echo "eco-rehearsal: $(ECO_DIR) holds an ECO, which the rehearsal would clear; move it first"; exit 1; fi
 	eco/rehearse.sh

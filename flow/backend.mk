@@ -25,7 +25,7 @@ CORNERS     := slow fast
 # Each stage's wall time and peak memory go to its .time file.
 TIMED       := /usr/bin/time -f "elapsed %e s, peak %M kB"
 
-.PHONY: cts route route-repair final clock-report clock-report-bad bumps
+.PHONY: cts route route-repair final clock-report clock-report-eco clock-report-bad bumps
 
 cts: place
 	@$(STAGE) cts $(STAMPS)/cts $(CTS_DB) "$(TOOLS_KEY)" \
@@ -88,6 +88,20 @@ clock-report: final
 	        done; done; \
 	        if [[ $$status -ne 0 ]]; then echo "clock-report: a check failed or did not run"; exit 1; fi; \
 	        mv $(CLOCK_RPT).part $(CLOCK_RPT)'
+
+# The same report on the ECO database
+clock-report-eco:
+	@status=0; rm -f $(ECO_FINAL)/clock_report.rpt; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	    echo "clock-report-eco: $$mode $$corner"; \
+	    $(OR_ENV) IN_DB=$(ECO_FINAL)/tage_eco.odb SPEF=$(ECO_FINAL)/tage_eco.spef MODE=$$mode CORNER=$$corner \
+	        CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	        SDC=constraints/$$mode.sdc REPORT=$(ECO_FINAL)/clock_$${mode}_$$corner.rpt \
+	        $(OR_RUN) $(CLOCK_TCL) > $(ECO_FINAL)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL)" $(ECO_FINAL)/clock_$${mode}_$$corner.log || true; \
+	    cat $(ECO_FINAL)/clock_$${mode}_$$corner.rpt >> $(ECO_FINAL)/clock_report.rpt 2>/dev/null || status=1; \
+	done; done; \
+	if [[ $$status -ne 0 ]]; then echo "clock-report-eco: a check failed or did not run"; exit 1; fi
 
 # Each case under tests/cases/clock/ must make the report fail on the check
 # named on its 'expect:' line.

@@ -1,0 +1,352 @@
+# ECO stage by cone copy
+
+source $::env(REPO_ROOT)/flow/scripts/common.tcl
+source $::env(REPO_ROOT)/flow/scripts/hold.tcl
+source $::env(REPO_ROOT)/flow/scripts/eco_round.tcl
+package require json
+
+set in_db [::flow::env IN_DB]
+set out_db [::flow::env OUT_DB]
+set spef [::flow::env SPEF]
+set sdc [::flow::env SDC]
+set cones_file [::flow::env CONES]
+set report [::flow::env REPORT]
+set timing [::flow::env TIMING]
+set work [file rootname $out_db]
+set start_time [clock seconds]
+
+::flow::load_db $in_db
+# Route with the thread count given to the stage, not the flow's 8: the
+# detailed route of the ECO runs beside other layout runs.
+set_thread_count [::flow::env THREADS 4]
+::flow::apply_dont_use
+set block [::flow::block]
+set db [ord::get_db]
+set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
+    -clock $::cfg::min_clock_layer-$::cfg::max_signal_layer
+
+# Time the original on its own extraction
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+::flow::read_constraints $sdc
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set fig [dict create]
+proc record_timing {prefix} {
+    upvar #0 fig fig
+    foreach {name scene} [list slow $::slow fast $::fast] {
+        dict set fig ${prefix}_setup_wns_${name}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+        dict set fig ${prefix}_hold_wns_${name}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    dict set fig ${prefix}_setup_tns_slow_ps \
+        [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $::slow max]]]
+}
+record_timing before
+
+# Read the patched cones
+set fh [open $cones_file]
+set cones [json::json2dict [read $fh]]
+close $fh
+set registers [dict get $cones registers]
+set gates [dict get $cones gates]
+set leaves [dict get $cones leaves]
+puts "eco: [llength $registers] registers, [llength $gates] gates, [dict size $leaves] leaf nets"
+
+# Find the cone registers and leaf cells by name
+set wanted [dict create]
+foreach record $registers {
+    dict set wanted [dict get $record instance] 1
+}
+dict for {net leaf} $leaves {
+    if {[dict get $leaf kind] eq "cell"} { dict set wanted [dict get $leaf instance] 1 }
+}
+set found [dict create]
+foreach inst [$block getInsts] {
+    set name [::flow::plain_name $inst]
+    if {[dict exists $wanted $name]} { dict set found $name $inst }
+}
+dict for {name flag} $wanted {
+    if {![dict exists $found $name]} { ::flow::fail "the database has no instance $name" }
+}
+
+# Record the database before the edits
+set snapshot [::eco::snapshot]
+::eco::open_route
+
+# Joins the ECO to the database
+# Instances and nets share one Verilog namespace, so their names differ.
+set serial 0
+proc new_net {} {
+    upvar #0 block block serial serial
+    incr serial
+    while {[$block findNet eco_net_$serial] ne "NULL"} { incr serial }
+    return [odb::dbNet_create $block eco_net_$serial]
+}
+proc new_inst {master} {
+    upvar #0 block block serial serial
+    incr serial
+    while {[$block findInst eco_cell_$serial] ne "NULL"} { incr serial }
+    return [odb::dbInst_create $block $master eco_cell_$serial]
+}
+
+# Map each leaf to its database net
+# An input port is read after its port buffer, as the original logic is.
+set net_map [dict create]
+set new_cells {}
+dict for {net leaf} $leaves {
+    switch [dict get $leaf kind] {
+        cell {
+            set inst [dict get $found [dict get $leaf instance]]
+            set iterm [$inst findITerm [dict get $leaf pin]]
+            if {$iterm eq "NULL"} {
+                ::flow::fail "[dict get $leaf instance] has no pin [dict get $leaf pin]"
+            }
+            set target [$iterm getNet]
+            if {$target eq "NULL"} {
+                set target [new_net]
+                $iterm connect $target
+            }
+        }
+        port {
+            set bterm [$block findBTerm [dict get $leaf port]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                ::flow::fail "the database has no port net [dict get $leaf port]"
+            }
+            set target [$bterm getNet]
+            foreach iterm [$target getITerms] {
+                if {[string match input_buffer_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+                    set target [[[$iterm getInst] findITerm Y] getNet]
+                    break
+                }
+            }
+        }
+        constant {
+            set cell [expr {[dict get $leaf value] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+            set tie [new_inst [$db findMaster $cell]]
+            set target [new_net]
+            [$tie findITerm [expr {[dict get $leaf value] ? "H" : "L"}]] connect $target
+            lappend new_cells $tie
+        }
+        default {
+            ::flow::fail "unknown leaf kind [dict get $leaf kind] on $net"
+        }
+    }
+    dict set net_map $net $target
+}
+
+# Copy the gates
+foreach gate $gates {
+    dict for {pin net} [dict get $gate outputs] {
+        dict set net_map $net [new_net]
+    }
+}
+foreach gate $gates {
+    set master [$db findMaster [dict get $gate cell]]
+    if {$master eq "NULL"} { ::flow::fail "no cell [dict get $gate cell]" }
+    set inst [new_inst $master]
+    foreach pins [list [dict get $gate inputs] [dict get $gate outputs]] {
+        dict for {pin net} $pins {
+            if {![dict exists $net_map $net]} {
+                ::flow::fail "net $net of [dict get $gate instance] is neither a leaf nor a cone net"
+            }
+            [$inst findITerm $pin] connect [dict get $net_map $net]
+        }
+    }
+    lappend new_cells $inst
+}
+dict set fig eco_registers [llength $registers]
+dict set fig eco_gates_copied [llength $gates]
+
+# Move each register's D pin to its new cone
+set dead {}
+foreach record $registers {
+    set iterm [[dict get $found [dict get $record instance]] findITerm [dict get $record pin]]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [dict get $net_map [dict get $record net]]
+    if {$old ne "NULL"} { lappend dead [$old getName] }
+}
+
+# Sweep the gates left without loads
+# Nets are held by name, since a destroyed net's handle is stale.
+proc sweepable {inst} {
+    if {![::flow::is_logic_cell $inst] || [$inst isDoNotTouch]} { return 0 }
+    if {[$inst getPlacementStatus] ne "PLACED"} { return 0 }
+    return [expr {![regexp {^(SDF|DFF|ASYNC_DFF|ICG)} [[$inst getMaster] getName]]}]
+}
+set swept 0
+while {[llength $dead]} {
+    set net [$block findNet [lindex $dead end]]
+    set dead [lrange $dead 0 end-1]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getBTerms]]} continue
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } elseif {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {$loads} continue
+    foreach inst $drivers {
+        if {![sweepable $inst]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend dead [[$iterm getNet] getName]
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr swept
+    }
+    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+dict set fig eco_cells_swept $swept
+puts "eco: [llength $gates] gates copied, [llength $registers] D pins moved, $swept cells swept"
+
+# Returns the centre of an instance or a port
+proc centre {object} {
+    if {[string match *dbBTerm* $object]} {
+        lassign [$object getFirstPinLocation] found x y
+        return [list $x $y]
+    }
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Place the new cells at the centroid of what they connect to
+# Inputs are drawn to their drivers and outputs to their loads; new cells
+# start without a place and settle over a few sweeps.
+set fresh [dict create]
+foreach inst $new_cells {
+    dict set fresh [$inst getName] 1
+}
+set anchors [dict create]
+set partners [dict create]
+foreach inst $new_cells {
+    set points {}
+    set others {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set input [$iterm isInputSignal]
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            if {$input ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+            set cell [$other getInst]
+            if {[dict exists $fresh [$cell getName]]} {
+                lappend others [$cell getName]
+            } else {
+                lappend points [centre $cell]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend points [centre $bterm]
+        }
+    }
+    dict set anchors [$inst getName] $points
+    dict set partners [$inst getName] $others
+}
+set place [dict create]
+for {set sweep 0} {$sweep < 30} {incr sweep} {
+    foreach inst $new_cells {
+        set name [$inst getName]
+        set points [dict get $anchors $name]
+        foreach other [dict get $partners $name] {
+            if {[dict exists $place $other]} { lappend points [dict get $place $other] }
+        }
+        if {![llength $points]} continue
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        dict set place $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+}
+foreach inst $new_cells {
+    set name [$inst getName]
+    if {![dict exists $place $name]} { ::flow::fail "$name connects to nothing placed" }
+    lassign [dict get $place $name] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Repair slew, load and hold on the edited block
+# Super-low-Vt cells stay out, as in the repair stage, to keep their share
+# under the limit.
+::set_dont_use *_ASAP7_75t_SL
+set before [llength [$block getInsts]]
+::flow::repair_design_free
+dict set fig eco_design_cells [expr {[llength [$block getInsts]] - $before}]
+set before [llength [$block getInsts]]
+::flow::free_hold_cells
+set hold_margin [::flow::env HOLD_MARGIN 5]
+set ::hold::estimate ""
+lassign [::hold::repair $hold_margin] added left
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+lassign [::hold::repair $hold_margin] added shift_left
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+dict set fig eco_hold_cells [expr {[llength [$block getInsts]] - $before}]
+dict set fig eco_hold_left [expr {$left + $shift_left}]
+
+# Check setup at the patched registers
+set worst ""
+foreach record $registers {
+    set inst [dict get $found [dict get $record instance]]
+    set pin [sta::find_pin "[::flow::plain_name $inst]/[dict get $record pin]"]
+    set slack [get_property $pin slack_max]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+}
+dict set fig eco_registers_setup_ps [format %.1f $worst]
+record_timing repaired
+puts [format "eco: setup at the patched registers %.1f ps, whole block %s ps" \
+    $worst [dict get $fig repaired_setup_wns_slow_ps]]
+report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing
+report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -violators >> $timing
+if {$worst < 0} {
+    ::flow::fail "setup at the patched registers is $worst ps after repair, see $timing"
+}
+
+# Place, route and fill
+set fig [dict merge $fig [::eco::close_route $snapshot $work]]
+record_timing routed
+
+# Connects the supply pins of do-not-touch cells
+# global_connect passes over do-not-touch cells, which left the input-port
+# buffers with their supply pins on no net.
+proc connect_supply_pins {block} {
+    set supply [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} && ![dict exists $supply [$net getSigType]]} {
+            dict set supply [$net getSigType] $net
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                $iterm connect [dict get $supply $type]
+                incr count
+            }
+        }
+        $inst setDoNotTouch 1
+    }
+    return $count
+}
+global_connect
+dict set fig supply_pins_connected [connect_supply_pins $block]
+
+write_db $out_db
+dict set fig eco_seconds [expr {[clock seconds] - $start_time}]
+::flow::write_report $report $fig
+dict for {key value} $fig { puts [format "eco: %-28s %s" $key $value] }
