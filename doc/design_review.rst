@@ -6,7 +6,11 @@ cases through it. This table keeps each fault that was shown, with its
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Rows DR1 to DR9 come from the review of the plan, and
 rows DR10 and DR11 from a second reading of the plan against the
-requirements.
+requirements. Rows DR12 to DR17 come from the change to two-entry
+allocation, which is landed as an ECO, and rows DR18 to DR22 from a reading
+of the changed specification against the requirements by a reviewer who had
+no part in it. The ECO's rows are covered by the ECO's bench (the patched
+copy that ``make eco-bench`` builds and checks).
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +129,109 @@ requirements.
      - Bench run ``directed`` (back-to-back updates of one word with
        lookups idle). With the hold at U2 removed, that run fails (run
        record r04).
+   * - DR12
+     - The text did not say when the two new words are written, or how a
+       pair meets the same-word hazard, lookups, a full buffer in one of its
+       tables, the steal and a configuration. A full buffer in one table
+       could be read as delaying only that table's word.
+     - medium
+     - Subsection Allocation in two tables. Both words enter their buffers
+       at the end of the first U5 cycle without a stall, one full buffer
+       stalls the whole of U5, and lookups see both entries or neither.
+     - ECO bench run ``directed``, cases ``full_buffer_lower``,
+       ``full_buffer_upper``, ``full_buffer_both``,
+       ``pair_then_same_word``, ``pair_over_buffered_word``,
+       ``disabled_table_drains``, ``enables_change_in_flight``,
+       ``steal_drain_side`` and ``steal_after_stall``.
+   * - DR13
+     - A slot with exactly one candidate was not stated to be a success, so
+       its effect on the aging count was open. The RTL and the model do not
+       count it.
+     - low
+     - Decision at U4, item 4: a slot that allocates one or two entries has
+       not failed.
+     - ECO bench run ``directed``, case ``one_candidate``. That case runs
+       with aging off, so no case checks that a single allocation leaves
+       the aging count alone.
+   * - DR14
+     - The allocation mask register still read as one-hot per slot, so a
+       check for one bit per slot would reject a correct design.
+     - low
+     - The mask has up to two bits set for each slot, and each tile takes
+       its own table's bits.
+     - ECO bench run ``directed``, cases ``more_than_two_candidates`` and
+       ``two_candidates``.
+   * - DR15
+     - Both new entries predict the resolved direction, so while both hit
+       the alternate agrees with the provider and no useful count rises. The
+       bench fill of one index by neighbours no longer ends, and the check
+       "allocation never failed while filling one index" fails.
+     - medium
+     - Note under Decision at U4, limited to the case where no table between
+       or above the two hits. The bench makes each allocated entry useful
+       with its table enabled alone before the next neighbour.
+     - ECO bench run ``directed``, case ``aging_after_reset``.
+   * - DR16
+     - In a steal cycle in which the waiting update issues, the old text let
+       every table drain, although the update holds the banks of its own
+       side.
+     - low
+     - Side steal: a table drains only on the side that such an update does
+       not read. Every table drains only when U5 stalls. The RTL and the
+       model already behave so.
+     - ECO bench run ``directed``, cases ``steal_drain_side`` and
+       ``steal_after_stall``.
+   * - DR17
+     - The choice rule as one long sentence was easy to misread for exactly
+       two candidates with the LFSR bit at 1.
+     - low
+     - The rule is a table of candidate count and LFSR bit.
+     - ECO bench run ``directed``, cases ``more_than_two_candidates``,
+       ``two_candidates``, ``one_candidate`` and ``no_candidate_aging``.
+   * - DR18
+     - The threshold falls from 4 to 2 while the wait count is 3. Read as
+       equality, "reaches the threshold" never comes true, and the update
+       and the queue behind it hang.
+     - medium
+     - Side steal: the steal follows the waiting cycle that brings the count
+       to the threshold or above. The RTL (``wait_count >= wait_limit``),
+       the model and the frozen design already compare so.
+     - ECO bench run ``directed``, case ``steal_threshold_drop``.
+   * - DR19
+     - A steal cycle in which U5 still stalls could count as a waiting cycle
+       or not. The choice moves the next lookup that reports no tagged hit
+       by one cycle.
+     - medium
+     - Side steal: a steal cycle counts like any other cycle, so a stalled
+       one leaves a count of 1. This is what the RTL, the model and the
+       frozen design do.
+     - ECO bench run ``directed``, case ``steal_after_stall``.
+   * - DR20
+     - A lookup has its L1 in the cycle in which a pair replaces one
+       buffered word in place and adds a new word in the other table. If
+       L2 read the buffer again, the lookup would see one entry of the pair.
+     - low
+     - The L1 row captures the matching write-buffer word, and L2 uses the
+       word captured at L1. The RTL saves the replaced word for L2
+       (``look_saved``), and the model reads the buffer at L1.
+     - ECO bench run ``directed``, case ``pair_over_buffered_word``.
+   * - DR21
+     - With table 8 disabled and an aging period of 2, mispredicts whose
+       provider is table 7 fail and advance the aging count, although no
+       entry lies above them to age.
+     - low
+     - None in the design. Decision at U4, item 4, now states that only
+       table ``NUM_TABLES`` as provider is exempt, as the RTL and the model
+       do.
+     - ECO bench run ``directed``, cases ``top_enabled_provider_fails``
+       and ``aging_all_disabled``.
+   * - DR22
+     - The interface gave the aging period in failed allocations, the
+       specification in updates. An update in which slots 0 and 2 both fail
+       ages with a period of 2 under one and not under the other.
+     - low
+     - The interface counts updates with a failed allocation in any slot.
+       The specification adds that the count steps once as the update
+       leaves U4, so an update held there by a stall counts once.
+     - ECO bench run ``directed``, cases ``aging_unit``,
+       ``aging_held_at_u4`` and ``no_candidate_aging``.

@@ -3,8 +3,12 @@ Two-entry allocation ECO, testbench
 The directed test fills an index with pairs of entries and gains cases for
 the allocation choice, one and no candidate, a provider in the highest
 enabled table, full write buffers, a buffered word, a disabled table and a
-change of the table enables. Apply with patch -p1 from the repository root,
-after the design patch.
+change of the table enables. Further cases time the side steal against a
+threshold that falls in the middle of a wait, a steal cycle that is also a
+stall cycle and the side that a steal drains, and check the aging count
+with every table disabled, with an update held at U4 and with two failed
+slots in one update. Apply with patch -p1 from the repository root, after
+the design patch.
 
 diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
 --- a/tb/tage_tb.sv
@@ -26,7 +30,21 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
  
    // Lookup state
    logic [8:0] bench_head;
-@@ -208,6 +211,7 @@
+@@ -189,6 +192,13 @@
+   logic [8:0] plan_redir_ptr;
+   int plan_target;
+ 
++  // Lookups every cycle with timed packets
++  logic [39:0] rotation [$];
++  logic [71:0] timed_packets [$];
++  int timed_offsets [$];
++  int rotation_numbers [$];
++  int timed_cycles [$];
++
+   // What the current cycle drives
+   int driven_target;
+   logic driven_from_stream;
+@@ -208,6 +218,7 @@
    int configs_taken;
    int taken_since_reset;
    int done_at_release;
@@ -34,7 +52,7 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
    int backpressure_cycles;
    int max_queue;
  
-@@ -609,6 +613,7 @@
+@@ -609,6 +620,7 @@
        low_cycles = 0;
        taken_since_reset = 0;
        done_at_release = updates_done + configs_done;
@@ -42,7 +60,7 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
        checking = 1'b1;
        $display("cycle %0d: reset released, sweep until cycle %0d", cycle, sweep_end_cycle);
      end
-@@ -1399,6 +1404,98 @@
+@@ -1399,6 +1411,98 @@
      drain_and_check();
    endtask
  
@@ -141,7 +159,7 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
    // Fail allocations under the reset aging period
    function automatic logic [39:0] index_neighbour(input int variant);
      logic [39:0] flip;
-@@ -1414,31 +1511,50 @@
+@@ -1414,31 +1518,50 @@
      logic [39:0] neighbour;
      logic [8:0] start_head;
      logic [8:0] ptr;
@@ -194,7 +212,7 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
  
      // Count failures past the aging period
      for (int round = 0; round < 40; round++) begin
-@@ -1454,6 +1570,7 @@
+@@ -1454,6 +1577,7 @@
      lookup_and_wait(addr, 1'b1, number);
      $display("cycle %0d: block provider %0d after 40 failed or new allocations", cycle,
               provider_of(blocks[number % RECORDS].pred, 0));
@@ -202,7 +220,7 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
    endtask
  
    // Base-direction pair
-@@ -1626,6 +1743,526 @@
+@@ -1626,6 +1750,909 @@
      wait_idle();
    endtask
  
@@ -700,6 +718,383 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
 +    case_end();
 +  endtask
 +
++  // Side steal and aging
++  // These cases also run on a history of not-taken bits. A steal shows at the ports as a
++  // lookup of a block with entries that reports no tagged hit, and its L1 cycle is the
++  // steal cycle.
++
++  // Look up the rotation every cycle and offer each timed packet in its own cycle
++  task automatic rotate_lookups(input int count);
++    int number;
++    int taken_before;
++    logic timed;
++
++    rotation_numbers.delete();
++    timed_cycles.delete();
++    for (int i = 0; i < count; i++) begin
++      timed = timed_offsets.size() > 0 && timed_offsets[0] == i;
++      if (timed) begin
++        void'(timed_offsets.pop_front());
++        send_queue.push_back(timed_packets.pop_front());
++        timed_cycles.push_back(cycle);
++      end
++      taken_before = packets_taken;
++      lookup_block(rotation[i % rotation.size()], 1'b0, number);
++      rotation_numbers.push_back(number);
++      if (timed && packets_taken == taken_before) begin
++        check_failed($sformatf("the packet timed for cycle %0d was not taken in it", cycle - 1));
++      end
++    end
++  endtask
++
++  function automatic string cycle_list(input int values [$]);
++    string text;
++    text = "";
++    foreach (values[i]) text = {text, (i == 0) ? "" : " ", $sformatf("%0d", values[i])};
++    return (values.size() == 0) ? "none" : text;
++  endfunction
++
++  // Steal cycles counted from an origin
++  task automatic expect_steals(input int origin, input int expected [$], input string label);
++    int stolen [$];
++    int l1;
++    logic [3:0] missing;
++    logic same;
++
++    foreach (rotation_numbers[i]) begin
++      l1 = int'(blocks[rotation_numbers[i] % RECORDS].request_cycle) + 1;
++      if (l1 < origin) continue;
++      missing = slots_with_provider(rotation_numbers[i], 4'd0);
++      if (missing == 4'hF) begin
++        stolen.push_back(l1 - origin);
++      end else if (missing != 4'h0) begin
++        check_failed($sformatf("%s: the lookup with L1 in cycle %0d missed in slots %b", label, l1, missing));
++      end
++    end
++    $display("cycle %0d: %s: steals %s cycles after cycle %0d", cycle, label, cycle_list(stolen), origin);
++    same = stolen.size() == expected.size();
++    foreach (expected[i]) begin
++      if (same && stolen[i] != expected[i]) same = 1'b0;
++    end
++    if (!same) check_failed($sformatf("%s: steals at %s, expected %s", label, cycle_list(stolen), cycle_list(expected)));
++  endtask
++
++  // Threshold falling in the middle of a wait
++  // Lookups of one block keep side 0 busy, and updates of other side-0 blocks with no
++  // branch wait at U2 for a steal, which issues them. With a threshold of 4 the steals
++  // come every 5 cycles while the queue grows. A gap of 2 cycles after the first packet
++  // makes the queue first hold 9 packets in the third waiting cycle of one wait, after a
++  // count of 2, and a gap of 3 in the fourth, after a count of 3. Either way the steal
++  // must follow that cycle, which moves it one cycle earlier after the gap of 2 only.
++  task automatic steal_threshold_drop();
++    logic [39:0] addr;
++    logic [8:0] ptr;
++    int expected [$];
++    int number;
++
++    case_start("steal_threshold_drop");
++    addr = 40'h0_C1240;
++    send_queue.push_back(config_packet(ALL_TABLES, 8'd0));
++    lookup_and_wait(addr, 1'b0, number);
++    send_queue.push_back(update_packet(addr, blocks[number % RECORDS].ptr, 4'hF, 4'b0110, 4'hF, 4'h0));
++    wait_idle();
++
++    for (int gap = 2; gap <= 3; gap++) begin
++
++      // Thirteen packets, all but the first back to back
++      ptr = bench_head;
++      rotation.delete();
++      rotation.push_back(addr);
++      for (int k = 0; k < 13; k++) begin
++        timed_offsets.push_back((k == 0) ? 4 : 4 + gap + k);
++        timed_packets.push_back(update_packet(40'h0_C1300 + 40'(k * 8), ptr, 4'h0, 4'h0, 4'h0, 4'h0));
++      end
++      rotate_lookups(100);
++      wait_idle();
++
++      // Check against the worked schedule
++      expected.delete();
++      expected.push_back(8);
++      expected.push_back(13);
++      for (int k = 0; k < 11; k++) expected.push_back(15 + gap + 5 * k);
++      expect_steals(timed_cycles[0], expected, $sformatf("gap of %0d", gap));
++    end
++    case_end();
++  endtask
++
++  // Neighbour entries in both tables of a pair, each with a useful count of 1
++  task automatic useful_pair(input logic [39:0] neighbour, input logic [11:0] pair);
++    send_queue.push_back(config_packet(pair, 8'd0));
++    send_queue.push_back(update_packet(neighbour, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    for (int t = 0; t < TABLES; t++) begin
++      if (!pair[t]) continue;
++      send_queue.push_back(config_packet(12'd1 << t, 8'd0));
++      send_queue.push_back(update_packet(neighbour, bench_head, 4'hF, 4'hF, 4'h0, 4'h0));
++    end
++    wait_idle();
++  endtask
++
++  // Four side-0 words in each table of a pair, then the packets given
++  // The lookups rotate over the four blocks, and each of their updates shares the read of
++  // its own lookup. No update waits long enough for a steal, and no word can drain while
++  // the rotation runs. The packets given are offered back to back from cycle 30.
++  task automatic buffered_pair_traffic(input logic [39:0] base, input logic [11:0] pair,
++                                       input logic [71:0] packets [$]);
++    logic [39:0] even [4];
++    logic [3:0] taken [4];
++    logic [8:0] ptr;
++    int number;
++
++    taken = '{4'b0110, 4'b1001, 4'b0011, 4'b1100};
++    ptr = bench_head;
++    rotation.delete();
++    for (int k = 0; k < 4; k++) begin
++      even[k] = base + 40'(k * 8);
++      rotation.push_back(even[k]);
++      timed_offsets.push_back(4 + k);
++      timed_packets.push_back(update_packet(even[k], ptr, 4'hF, taken[k], 4'hF, 4'h0));
++    end
++    foreach (packets[i]) begin
++      timed_offsets.push_back(30 + i);
++      timed_packets.push_back(packets[i]);
++    end
++    rotate_lookups(64);
++    wait_idle();
++    for (int k = 0; k < 4; k++) begin
++      lookup_and_wait(even[k], 1'b0, number);
++      for (int s = 0; s < 4; s++) expect_new_entries(number, s, pair, taken[k][s], $sformatf("buffered block %0d", k));
++    end
++  endtask
++
++  // Steal in which a side-0 update issues
++  // The update allocates in both tables of the pair and waits at U2 for a steal. That
++  // steal must drain side 1 only, so the update stalls at U5 on the full buffers. With
++  // nothing behind it, the stall alone counts, and the steal in its fifth cycle ends it.
++  // Drains on side 1 cannot be seen, because side 1 is free in every cycle anyway.
++  task automatic steal_drain_side();
++    logic [39:0] addr;
++    logic [11:0] pair;
++    logic [71:0] packets [$];
++    int expected [$];
++    int stalls_before;
++    int number;
++
++    case_start("steal_drain_side");
++    $display("cycle %0d: drains on the side that the update does not read show at no port and go unchecked", cycle);
++    addr = 40'h0_C2620;
++    pair = 12'h024;
++    send_queue.push_back(config_packet(pair, 8'd0));
++    wait_idle();
++    stalls_before = stall_cycles;
++    packets.push_back(update_packet(addr, bench_head, 4'hF, 4'b1001, 4'hF, 4'h0));
++    buffered_pair_traffic(40'h0_C25C0, pair, packets);
++    expected.push_back(8);
++    expected.push_back(15);
++    expect_steals(timed_cycles[4], expected, "update alone");
++    if (stall_cycles == stalls_before) check_failed("the update never stalled at U5");
++    lookup_and_wait(addr, 1'b0, number);
++    for (int s = 0; s < 4; s++) expect_new_entries(number, s, pair, s == 0 || s == 3, "update");
++    case_end();
++  endtask
++
++  // Steal cycle in which U5 still stalls
++  // As in steal_drain_side, with a side-0 update with no branch waiting behind the
++  // allocating one. Its waiting cycles and the stall take the count to 4 in the second
++  // stall cycle, so the steal comes in the third, while U5 still stalls. That steal
++  // counts as a waiting cycle and leaves a count of 1, so the waiting update takes the
++  // next steal 4 cycles later.
++  task automatic steal_after_stall();
++    logic [39:0] addr;
++    logic [11:0] pair;
++    logic [71:0] packets [$];
++    int expected [$];
++    int number;
++
++    case_start("steal_after_stall");
++    addr = 40'h0_C3660;
++    pair = 12'h048;
++    send_queue.push_back(config_packet(pair, 8'd0));
++    wait_idle();
++    packets.push_back(update_packet(addr, bench_head, 4'hF, 4'b0101, 4'hF, 4'h0));
++    packets.push_back(update_packet(40'h0_C3670, bench_head, 4'h0, 4'h0, 4'h0, 4'h0));
++    buffered_pair_traffic(40'h0_C3600, pair, packets);
++    expected.push_back(8);
++    expected.push_back(13);
++    expected.push_back(17);
++    expect_steals(timed_cycles[4], expected, "update behind the stall");
++    lookup_and_wait(addr, 1'b0, number);
++    for (int s = 0; s < 4; s++) expect_new_entries(number, s, pair, s[0] == 1'b0, "update");
++    case_end();
++  endtask
++
++  // LFSR value after a number of updates since reset
++  function automatic logic [15:0] lfsr_after(input int steps);
++    logic [15:0] value;
++    value = LFSR_SEED;
++    repeat (steps) value = {value[14:0], value[15] ^ value[13] ^ value[12] ^ value[10]};
++    return value;
++  endfunction
++
++  // Failures with every table disabled
++  // The aging count cannot be seen at the ports, and the configuration that enables the
++  // tables again clears it. What is checked is that the failures leave no trace: no hit
++  // and no aged entry while the mask is zero, the next period starting from zero, and an
++  // LFSR step for each of the updates.
++  task automatic aging_all_disabled();
++    logic [39:0] addr;
++    logic [39:0] neighbour;
++    logic [39:0] fresh;
++    logic [11:0] pair;
++    logic [15:0] lfsr;
++    logic [15:0] unstepped;
++    logic [3:0] taken;
++    logic differs;
++    int number;
++
++    case_start("aging_all_disabled");
++    $display("cycle %0d: the aging count under a zero mask shows at no port, so only its traces are checked", cycle);
++    addr = 40'h0_C6736;
++    neighbour = addr ^ index_neighbour(13);
++    fresh = 40'h0_C67A4;
++    pair = 12'h082;
++    useful_pair(neighbour, pair);
++
++    // Three failures, the second at the aging period
++    send_queue.push_back(config_packet(12'h000, 8'd2));
++    repeat (3) send_queue.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    wait_idle();
++    lookup_and_wait(neighbour, 1'b0, number);
++    if (slots_with_provider(number, 4'd0) != 4'hF) check_failed("the neighbour hits with every table disabled");
++
++    // The next mask starts a new period
++    send_queue.push_back(config_packet(pair, 8'd2));
++    send_queue.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    wait_idle();
++    lookup_and_wait(addr, 1'b0, number);
++    if (slots_with_provider(number, 4'd0) != 4'hF) check_failed("the first failure under the pair allocated");
++    lookup_and_wait(neighbour, 1'b0, number);
++    for (int s = 0; s < 4; s++) expect_tables(number, s, 8, 2, "neighbour after one failure");
++    send_queue.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    wait_idle();
++    lookup_and_wait(addr, 1'b0, number);
++    if (slots_with_provider(number, 4'd0) != 4'hF) check_failed("the aging update allocated");
++    send_queue.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    wait_idle();
++    lookup_and_wait(addr, 1'b0, number);
++    for (int s = 0; s < 4; s++) expect_new_entries(number, s, pair, 1'b1, "block after aging");
++    lookup_and_wait(neighbour, 1'b0, number);
++    if (slots_with_provider(number, 4'd0) != 4'hF) check_failed("the neighbour kept an entry");
++
++    // Choice among eight candidates after the disabled updates
++    send_queue.push_back(config_packet(ALL_TABLES, 8'd0));
++    wait_idle();
++    lfsr = next_lfsr();
++    unstepped = lfsr_after(updates_taken - updates_at_release - 3);
++    differs = 1'b0;
++    for (int s = 0; s < 4; s++) begin
++      if (chosen_tables(table_mask(), lfsr[s]) != chosen_tables(table_mask(), unstepped[s])) differs = 1'b1;
++    end
++    if (!differs) $display("cycle %0d: LFSR %h and %h choose alike, so the steps go unchecked", cycle, lfsr, unstepped);
++    taken = 4'b1010;
++    send_queue.push_back(update_packet(fresh, bench_head, 4'hF, taken, 4'hF, 4'h0));
++    wait_idle();
++    lookup_and_wait(fresh, 1'b0, number);
++    for (int s = 0; s < 4; s++) expect_new_entries(number, s, chosen_tables(table_mask(), lfsr[s]), taken[s], "fresh block");
++    case_end();
++  endtask
++
++  // Failed update held at U4 by a stall
++  // The aging period is 2. The failing update is a side-1 block right behind a side-1
++  // allocation that stalls at U5 on the buffered side-0 words, and it waits at U4 from
++  // the first stall cycle to the one after the steal. It must count once, so only the
++  // next failure ages the neighbour's entries.
++  task automatic aging_held_at_u4();
++    logic [39:0] addr;
++    logic [39:0] neighbour;
++    logic [39:0] allocating;
++    logic [11:0] pair;
++    logic [71:0] packets [$];
++    int expected [$];
++    int stalls_before;
++    int number;
++
++    case_start("aging_held_at_u4");
++    addr = 40'h0_C45F1;
++    neighbour = addr ^ index_neighbour(7);
++    allocating = 40'h0_C45E1;
++    pair = 12'h081;
++    useful_pair(neighbour, pair);
++    send_queue.push_back(config_packet(pair, 8'd2));
++    wait_idle();
++
++    // Allocation that stalls, with the failure behind it
++    stalls_before = stall_cycles;
++    packets.push_back(update_packet(allocating, bench_head, 4'hF, 4'b0110, 4'hF, 4'h0));
++    packets.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    buffered_pair_traffic(40'h0_C4580, pair, packets);
++    expected.push_back(11);
++    expect_steals(timed_cycles[4], expected, "allocation ahead");
++    if (stall_cycles == stalls_before) check_failed("the allocation never stalled at U5");
++    lookup_and_wait(allocating, 1'b0, number);
++    for (int s = 0; s < 4; s++) expect_new_entries(number, s, pair, s == 1 || s == 2, "allocation ahead");
++
++    // One failure so far
++    lookup_and_wait(addr, 1'b0, number);
++    if (slots_with_provider(number, 4'd0) != 4'hF) check_failed("the held update allocated");
++    lookup_and_wait(neighbour, 1'b0, number);
++    for (int s = 0; s < 4; s++) expect_tables(number, s, 8, 1, "neighbour after the held update");
++
++    // The second failure ages, the third allocates
++    send_queue.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    wait_idle();
++    lookup_and_wait(addr, 1'b0, number);
++    if (slots_with_provider(number, 4'd0) != 4'hF) check_failed("the second failure allocated");
++    send_queue.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    wait_idle();
++    lookup_and_wait(addr, 1'b0, number);
++    for (int s = 0; s < 4; s++) expect_new_entries(number, s, pair, 1'b1, "block after aging");
++    lookup_and_wait(neighbour, 1'b0, number);
++    if (slots_with_provider(number, 4'd0) != 4'hF) check_failed("the neighbour kept an entry");
++    case_end();
++  endtask
++
++  // Two failed slots in one update
++  // The aging period is 2 and counts updates. Two updates that fail in slots 0 and 2
++  // reach it together, and only the second ages, in those slots alone.
++  task automatic aging_unit();
++    logic [39:0] addr;
++    logic [39:0] neighbour;
++    logic [11:0] pair;
++    int number;
++
++    case_start("aging_unit");
++    addr = 40'h0_C56E2;
++    neighbour = addr ^ index_neighbour(11);
++    pair = 12'h030;
++    useful_pair(neighbour, pair);
++    send_queue.push_back(config_packet(pair, 8'd2));
++
++    // Fail twice in slots 0 and 2
++    for (int round = 0; round < 2; round++) begin
++      send_queue.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'b0101, 4'h0));
++      wait_idle();
++      lookup_and_wait(addr, 1'b0, number);
++      if (slots_with_provider(number, 4'd0) != 4'hF) check_failed($sformatf("failure %0d allocated", round + 1));
++      lookup_and_wait(neighbour, 1'b0, number);
++      for (int s = 0; s < 4; s++) expect_tables(number, s, 6, 5, $sformatf("neighbour after failure %0d", round + 1));
++    end
++
++    // Slots 0 and 2 take the pair, slots 1 and 3 fail
++    send_queue.push_back(update_packet(addr, bench_head, 4'hF, 4'hF, 4'hF, 4'h0));
++    wait_idle();
++    lookup_and_wait(addr, 1'b0, number);
++    for (int s = 0; s < 4; s += 2) expect_new_entries(number, s, pair, 1'b1, "block after aging");
++    if (slots_with_provider(number, 4'd0) != 4'b1010) check_failed("slots 1 and 3 allocated without aging");
++    lookup_and_wait(neighbour, 1'b0, number);
++    if (slots_with_provider(number, 4'd0) != 4'b0101) check_failed("the neighbour lost the wrong slots");
++    case_end();
++  endtask
++
 +  task automatic two_entry_allocation();
 +    int number;
 +    source = SOURCE_NONE;
@@ -722,6 +1117,12 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
 +    pair_over_buffered_word();
 +    disabled_table_drains();
 +    enables_change_in_flight();
++    steal_threshold_drop();
++    steal_drain_side();
++    steal_after_stall();
++    aging_all_disabled();
++    aging_held_at_u4();
++    aging_unit();
 +    send_queue.push_back(config_packet(ALL_TABLES, AGING_RESET));
 +    drain_and_check();
 +  endtask
@@ -729,7 +1130,7 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
    task automatic run_directed();
      int stolen_before;
      traffic_defaults();
-@@ -1678,6 +2315,9 @@
+@@ -1678,6 +2705,9 @@
      $display("cycle %0d: %0d cycles of back-pressure, queue up to %0d", cycle, backpressure_cycles, max_queue);
      if (backpressure_cycles == 0) check_failed("upd_ready never held back an offered packet");
      drain_and_check();
@@ -739,7 +1140,7 @@ diff -ruN a/tb/tage_tb.sv b/tb/tage_tb.sv
    endtask
  
    // Random mix
-@@ -1807,6 +2447,7 @@
+@@ -1807,6 +2837,7 @@
      configs_taken = 0;
      taken_since_reset = 0;
      done_at_release = 0;
