@@ -51,7 +51,7 @@ define run_or
 $(OR_RUN) $(1) > $(2) 2>&1 || { tail -40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan gpl place check check-flow check-bad ci-flow bench early ci signoff clean-flow
+.PHONY: synth floorplan gpl place check check-flow check-bad ci-flow bench eco-bench early ci signoff signoff-original signoff-eco clean-flow
 
 synth:
 	@if [[ -z "$(RTL_FILES)" ]]; then echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; fi
@@ -136,7 +136,15 @@ bench:
 early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(GPL_DB) --out build/signoff/early
 
-ci: bench ci-flow early
+# The same function checks on a patched copy with the ECO's patches
+ECO_FUNCTION := build/eco/function
+eco-bench:
+	rm -rf $(ECO_FUNCTION)
+	eco/apply.sh $(ECO_FUNCTION)
+	cd $(ECO_FUNCTION) && signoff run signoff/tage_eco.toml --only design,bench,coverage,mutants \
+	    --out $(REPO)/build/signoff/eco_function
+
+ci: bench eco-bench ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(PD) $(STAMPS)
