@@ -184,6 +184,12 @@ signoff-eco: eco-final
 	exit $${status:-0}
 include eco/eco.mk
 
+# Proof that an allocation never targets an entry with a useful count, the
+# reason why the mutant at tage_tile.sv line 393 cannot be killed
+.PHONY: formal
+formal:
+	tests/formal/run.sh
+
 # Pin-order table from the final database; the generated file is committed
 .PHONY: pin-order
 pin-order: final
