@@ -5,7 +5,8 @@ ECO_STAMPS       := $(ECO_DIR)/stamps
 ECO_COPY         := $(ECO_DIR)/copy
 ECO_NETLIST      := $(ECO_COPY)/build/synth/synth/results/asap7/tage/base/1_2_yosys.v
 ECO_PATCHES      := $(wildcard eco/two_entry_allocation*.patch)
-ECO_COMMIT       := $(shell git rev-parse HEAD 2>/dev/null)
+# The copy holds every tracked file, but only these shape its netlist.
+ECO_SOURCES      := $(RTL_FILES) $(DESIGN_JSON) $(wildcard tb/*.sv model/*.sv)
 ECO_LIBRARY      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_PD           := $(ECO_DIR)/pd
 ECO_CONES        := $(ECO_PD)/tage_eco.cones.json
@@ -24,8 +25,8 @@ ECO_THREADS      ?= 4
 
 # Synthesize a patched copy of the committed tree
 eco-synth:
-	@$(STAGE) eco-synth $(ECO_STAMPS)/eco-synth $(ECO_NETLIST) "$(TOOLS_KEY) $(ECO_COMMIT)" \
-	    $(ECO_PATCHES) $(wildcard eco/apply.sh) flow/config.mk -- \
+	@$(STAGE) eco-synth $(ECO_STAMPS)/eco-synth $(ECO_NETLIST) "$(TOOLS_KEY)" \
+	    $(ECO_PATCHES) $(wildcard eco/apply.sh) flow/config.mk $(ECO_SOURCES) -- \
 	    bash -c 'rm -rf $(ECO_COPY) && mkdir -p $(ECO_DIR) && \
 	        if [[ -x eco/apply.sh ]]; then eco/apply.sh $(ECO_COPY); \
 	        else mkdir -p $(ECO_COPY) && git archive HEAD | tar -x -C $(ECO_COPY) && \
