@@ -51,7 +51,7 @@ eco: eco-synth
 	    $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_CONES) constraints/func.sdc $(COMMON_TCL) \
 	    eco/eco_stage.tcl $(SCRIPTS)/eco_round.tcl $(SCRIPTS)/hold.tcl -- \
 	    bash -c 'rm -f $(ECO_DB) && $(OR_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_DB) SPEF=$(ECO_BASE_SPEF) \
-	        CONES=$(ECO_CONES) SDC=constraints/func.sdc REPORT=$(ECO_PD)/tage_eco.rpt \
+	        CONES=$(ECO_CONES) SDC=constraints/func.sdc REPORT=$(ECO_PD)/tage_eco.rpt LOG=$(ECO_PD)/tage_eco.log \
 	        TIMING=$(ECO_PD)/tage_eco_timing.rpt THREADS=$(ECO_THREADS) \
 	        $(TIMED) -o $(ECO_PD)/tage_eco.time \
 	        $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/eco_stage.tcl > $(ECO_PD)/tage_eco.log 2>&1 \

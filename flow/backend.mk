@@ -52,6 +52,7 @@ route-repair: route
 	    bash -c 'for phase in analyse apply; do \
 	        $(OR_ENV) IN_DB=$(ROUTE_DB) OUT_DB=$(REPAIR_DB) REPORT=$(PD)/5_1_repair.rpt \
 	            SDC=constraints/func.sdc SWAPS=$(PD)/5_1_repair.swaps PHASE=$$phase \
+	            LOG=$(PD)/5_1_repair_$$phase.log \
 	            $(TIMED) -o $(PD)/5_1_repair_$$phase.time \
 	            $(call run_or,$(SCRIPTS)/route_repair.tcl,$(PD)/5_1_repair_$$phase.log) || exit 1; done'
 	@cat $(PD)/5_1_repair.rpt

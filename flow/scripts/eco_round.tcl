@@ -82,6 +82,29 @@ proc ::eco::close_route {snapshot work} {
         if {![dict exists $current $name] && ![string match FILLER* [lindex $record 1]]} { incr removed }
     }
 
+    # Count the neighbours of the changed cells
+    # The router stopped with DRT-1231, a pin without an access point, on
+    # a flop beside a new hold cell whose own wires were kept (runs/r11).
+    # The wires of every net on a cell within a site row of a new or moved
+    # cell are routed again too.
+    set reach [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set changed_boxes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moved [$inst getName]]} { lappend changed_boxes [$inst getBBox] }
+    }
+    set neighbours [dict create]
+    foreach inst [$block getInsts] {
+        if {![::flow::is_logic_cell $inst] || [dict exists $moved [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach other $changed_boxes {
+            if {[$box xMin] <= [$other xMax] + $reach && [$box xMax] >= [$other xMin] - $reach &&
+                [$box yMin] <= [$other yMax] + $reach && [$box yMax] >= [$other yMin] - $reach} {
+                dict set neighbours [$inst getName] 1
+                break
+            }
+        }
+    }
+
     # Destroy the wires of changed nets
     set rerouted 0
     foreach net [$block getNets] {
@@ -90,7 +113,8 @@ proc ::eco::close_route {snapshot work} {
         set changed [expr {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_pins $net]}]
         if {!$changed} {
             foreach iterm [$net getITerms] {
-                if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set name [[$iterm getInst] getName]
+                if {[dict exists $moved $name] || [dict exists $neighbours $name]} {
                     set changed 1
                     break
                 }
@@ -106,7 +130,33 @@ proc ::eco::close_route {snapshot work} {
     global_route -end_incremental -congestion_report_file $work.congestion.rpt
 
     # Route the changed nets in detail
-    detailed_route -output_drc $work.drc.rpt -verbose 1
+    # On DRT-1231 the wires of every net on the named pins' cells are
+    # destroyed and the router runs again, up to two more times.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $work.drc.rpt -verbose 1} message]} break
+        if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![info exists ::env(LOG)]} {
+            ::flow::fail "detailed route stopped: $message"
+        }
+        set fh [open $::env(LOG)]
+        set text [read $fh]
+        close $fh
+        set cells [dict create]
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
+        }
+        set cleared 0
+        foreach name [dict keys $cells] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { ::flow::fail "DRT-1231 names $name, which is not in the block" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: DRT-1231 on [dict size $cells] cells, $cleared nets cleared, route attempt [expr {$attempt + 1}]"
+    }
     set markers [::flow::router_markers $work.drc.rpt]
     if {$markers > 0} {
         ::flow::fail "$markers router markers left after the ECO route, see $work.drc.rpt"
