@@ -109,9 +109,21 @@ detailed routing, which no run below reached.
      - -10.4 (sign-off, FF)
      - 0
      - 0 router markers, DRC and LVS pass
+   * - :doc:`r11_closure`
+     - 0909bef to 110a04c
+     - route and repair-stage swaps, whole sign-off (FAIL on three stale pending rows, hold open); the repair stage's ECO route did not finish
+     - 8
+     - 55,009 placed
+     - 7,995.6 (sign-off)
+     - +4.0 (extracted)
+     - 0
+     - -8.7 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
 
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
 
 :doc:`r04_review_cases` records the bench runs that back the review cases
-DR10 and DR11.
+DR10 and DR11. :doc:`r10_review` reads the r10 layout for the review findings
+on the clock report, the tree's skew and the channel density.
