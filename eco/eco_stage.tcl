@@ -16,8 +16,8 @@ set work [file rootname $out_db]
 set start_time [clock seconds]
 
 ::flow::load_db $in_db
-# Route with the thread count given to the stage, not the flow's 8: the
-# detailed route of the ECO runs beside other layout runs.
+# The stage's own thread count replaces the flow's 8, because the ECO
+# route runs beside other layout runs.
 set_thread_count [::flow::env THREADS 4]
 ::flow::apply_dont_use
 set block [::flow::block]
@@ -32,6 +32,7 @@ read_spef -corner fast $spef
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set fig [dict create]
+# Records the worst slacks under a prefix
 proc record_timing {prefix} {
     upvar #0 fig fig
     foreach {name scene} [list slow $::slow fast $::fast] {
@@ -73,17 +74,18 @@ dict for {name flag} $wanted {
 set snapshot [::eco::snapshot]
 ::eco::open_route
 
-# Joins the ECO to the database
+# Create nets and cells under the eco_ prefix
 # Instances and nets share one Verilog namespace, so their names differ.
-set serial 0
+set net_serial 0
+set cell_serial 0
 proc new_net {} {
-    upvar #0 block block serial serial
+    upvar #0 block block net_serial serial
     incr serial
     while {[$block findNet eco_net_$serial] ne "NULL"} { incr serial }
     return [odb::dbNet_create $block eco_net_$serial]
 }
 proc new_inst {master} {
-    upvar #0 block block serial serial
+    upvar #0 block block cell_serial serial
     incr serial
     while {[$block findInst eco_cell_$serial] ne "NULL"} { incr serial }
     return [odb::dbInst_create $block $master eco_cell_$serial]
@@ -216,7 +218,7 @@ proc centre {object} {
 }
 
 # Place the new cells at the centroid of what they connect to
-# Inputs are drawn to their drivers and outputs to their loads; new cells
+# Inputs are drawn to their drivers and outputs to their loads. New cells
 # start without a place and settle over a few sweeps.
 set fresh [dict create]
 foreach inst $new_cells {
