@@ -144,10 +144,16 @@ The flop's SI net had a new hold cell beside it, and the router found no
 access point on a pin whose cell had not moved. The ECO round now routes
 again every net of a cell within a row height of a new or moved cell
 (2,434 nets in place of 317), and on DRT-1231 destroys the wires of the
-named cells' nets and runs the router again. The second attempt was still
-routing when this record was written (7,705 violations after the first
-pass, 4,235 at 60% of the second), so ``make final`` and the sign-off of
-its database were not reached.
+named cells' nets and runs the router again. The second attempt went
+from 7,705 violations after the first pass to 1,455 after the second, and
+then stopped at the same point of the third pass with the same message on
+the same SI pin. The retry cleared that flop's three nets and started the
+router again, and it was still routing when this record was written, so
+``make final`` and the sign-off of its database were not reached. The
+pin's access is blocked by the delay cell placed against it, not by its
+wires, so the next fix is to keep a delay cell at least a site away from
+the flop whose pin it serves, or to let that flop's pins be reached from
+the new cell's side.
 
 Sign-off before the ECO round
 -----------------------------

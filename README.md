@@ -154,8 +154,8 @@ Open:
 
 - Hold: -8.7 ps at the fast corner on five scan_in endpoints (a row of
   `signoff/pending`). The repair stage's ECO round puts delay cells on them;
-  its route stopped once on DRT-1231 and was still routing the second time
-  when the run was recorded (runs/r11).
+  its route stopped twice on DRT-1231 at the same flop's SI pin, whose
+  access the new delay cell blocks (runs/r11).
 - `make signoff` has not run whole: the r11 run stopped in the repair
   stage, and its sign-off was run by hand on the routed database with the
   stage's swaps.
