@@ -52,7 +52,7 @@ otherwise.
 | Power | none stated | 65.7 mW at TT | r11 | 110a04c |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | r11 | 110a04c |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (tests/formal) | r11 | 110a04c |
-| ECO size | at most 3% of instances added or resized | not yet applied to r11; 578 added and 3 resized of about 55,000 (about 1.1%) in a trial on r10, stopped in detailed routing | r11 | 110a04c |
+| ECO size | at most 3% of instances added or resized | not yet applied to r11; 578 added and 3 resized of about 55,000 (about 1.1%) in a trial on r10, stopped in detailed routing | ECO trial on r10 (runs/r11) | 019bd59 with the ECO stage's later edits, committed in d26f25b |
 
 The bench figures come from `make bench`. The SRAM timing rests on the
 macro's typical-only view with a 10% derate, so every path through an
