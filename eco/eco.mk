@@ -18,8 +18,8 @@ ECO_LIMIT        := 3
 ECO_BASE_DB      ?= $(SIGNOFF_DIR)/tage.odb
 ECO_BASE_SPEF    ?= $(PD)/6_final.spef
 ECO_BASE_NETLIST ?= $(NETLIST)
-# The ECO route runs beside other layout runs, so it takes fewer threads.
-ECO_THREADS      ?= 4
+# The ECO route runs alone, with the thread count of the layout stages.
+ECO_THREADS      ?= 8
 
 .PHONY: eco-synth eco eco-final eco-verify eco-rehearsal
 

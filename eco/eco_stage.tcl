@@ -286,7 +286,9 @@ set before [llength [$block getInsts]]
 dict set fig eco_design_cells [expr {[llength [$block getInsts]] - $before}]
 set before [llength [$block getInsts]]
 ::flow::free_hold_cells
-set hold_margin [::flow::env HOLD_MARGIN 5]
+# The same margin as the repair stage's, which left every endpoint of the
+# original at 3 ps or more on its extraction
+set hold_margin [::flow::env HOLD_MARGIN 3]
 set ::hold::estimate ""
 lassign [::hold::repair $hold_margin] added left
 set_case_analysis 1 [get_ports scan_en]

@@ -45,17 +45,35 @@ proc ::eco::close_route {snapshot work} {
     set block [::flow::block]
 
     # Place new and resized cells only
+    # A new cell keeps one free site on each side. In the r11 repair round
+    # the router stopped twice with DRT-1231 (a pin without an access point)
+    # on a flop's scan input beside a new delay cell; cells that abut no new
+    # cell keep the pin access that the first route found.
     set locked {}
+    set padded {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $placed $name]} continue
-        if {[lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} continue
+        if {![dict exists $placed $name] ||
+            [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} {
+            if {[::flow::is_logic_cell $inst]} {
+                set cell [sta::find_instance [::flow::plain_name $inst]]
+                if {$cell eq "NULL" || $cell eq ""} { ::flow::fail "the timer does not know [$inst getName]" }
+                lappend padded $cell
+            }
+            continue
+        }
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 1 -right 1
+    }
     detailed_placement
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 0 -right 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -82,29 +100,6 @@ proc ::eco::close_route {snapshot work} {
         if {![dict exists $current $name] && ![string match FILLER* [lindex $record 1]]} { incr removed }
     }
 
-    # Count the neighbours of the changed cells
-    # The router stopped with DRT-1231, a pin without an access point, on
-    # a flop beside a new hold cell whose own wires were kept (runs/r11).
-    # The wires of every net on a cell within a site row of a new or moved
-    # cell are routed again too.
-    set reach [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
-    set changed_boxes {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $moved [$inst getName]]} { lappend changed_boxes [$inst getBBox] }
-    }
-    set neighbours [dict create]
-    foreach inst [$block getInsts] {
-        if {![::flow::is_logic_cell $inst] || [dict exists $moved [$inst getName]]} continue
-        set box [$inst getBBox]
-        foreach other $changed_boxes {
-            if {[$box xMin] <= [$other xMax] + $reach && [$box xMax] >= [$other xMin] - $reach &&
-                [$box yMin] <= [$other yMax] + $reach && [$box yMax] >= [$other yMin] - $reach} {
-                dict set neighbours [$inst getName] 1
-                break
-            }
-        }
-    }
-
     # Destroy the wires of changed nets
     set rerouted 0
     foreach net [$block getNets] {
@@ -113,8 +108,7 @@ proc ::eco::close_route {snapshot work} {
         set changed [expr {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_pins $net]}]
         if {!$changed} {
             foreach iterm [$net getITerms] {
-                set name [[$iterm getInst] getName]
-                if {[dict exists $moved $name] || [dict exists $neighbours $name]} {
+                if {[dict exists $moved [[$iterm getInst] getName]]} {
                     set changed 1
                     break
                 }

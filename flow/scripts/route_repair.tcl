@@ -89,7 +89,11 @@ if {$phase eq "apply"} {
     # Count what the swaps leave
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
-    set hold_margin [::flow::env HOLD_MARGIN 5]
+    # The timer here reads extracted parasitics and sign-off's constraints:
+    # on r11 it gave -9.5 ps where sign-off gave -8.7 ps on the same path.
+    # A margin of 5 ps took 142 endpoints (runs/r11); 3 ps covers that gap
+    # and the new cells' wires with fewer cells to route.
+    set hold_margin [::flow::env HOLD_MARGIN 3]
     set hold_short 0
     foreach mode_value {0 1} {
         set_case_analysis $mode_value [get_ports scan_en]
