@@ -172,7 +172,9 @@ signoff-original: final
 
 # The ECO's sign-off runs in the patched copy, whose RTL, model, bench and
 # specification carry the patches; its recorded figures are copied back.
+# The patches leave signoff/ alone, so the copy takes the current one.
 signoff-eco: eco-final
+	cp signoff/* $(ECO_COPY)/signoff/
 	cd $(ECO_COPY) && signoff run signoff/tage_eco.toml -j $(SIGNOFF_JOBS) --record \
 	    --out $(REPO)/build/signoff/tage_eco || status=1; \
 	{ grep -v '^tage_eco,' runs/signoff.csv; grep '^tage_eco,' $(ECO_COPY)/runs/signoff.csv; } > runs/signoff.csv.new \

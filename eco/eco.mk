@@ -21,7 +21,7 @@ ECO_BASE_NETLIST ?= $(NETLIST)
 # The ECO route runs alone, with the thread count of the layout stages.
 ECO_THREADS      ?= 8
 
-.PHONY: eco-synth eco eco-final eco-verify eco-rehearsal
+.PHONY: eco-synth eco eco-final eco-except eco-verify eco-rehearsal
 
 # Synthesize a patched copy of the committed tree
 eco-synth:
@@ -75,6 +75,12 @@ eco-final: eco
 	done
 	@python3 eco/eco_compare.py $(ECO_FINAL)/layout_original.txt $(ECO_FINAL)/layout_eco.txt \
 	    --limit-percent $(ECO_LIMIT) | tee $(ECO_FINAL)/tage_eco.compare.txt; exit $${PIPESTATUS[0]}
+	@python3 eco/frozen_except.py $(ECO_PD)/tage_eco.removed.txt signoff/tage_eco.toml --check \
+	    || { echo "eco-final: run 'make eco-except' and commit signoff/tage_eco.toml"; exit 1; }
+
+# Writes the swept cells into the ECO's sign-off configuration
+eco-except:
+	python3 eco/frozen_except.py $(ECO_PD)/tage_eco.removed.txt signoff/tage_eco.toml
 
 # Compare the ECO netlist with the patched synthesis on random patterns
 eco-verify: eco-final

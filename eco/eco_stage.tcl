@@ -16,9 +16,8 @@ set work [file rootname $out_db]
 set start_time [clock seconds]
 
 ::flow::load_db $in_db
-# The stage's own thread count replaces the flow's 8, because the ECO
-# route runs beside other layout runs.
-set_thread_count [::flow::env THREADS 4]
+# The stage's own thread count (eco/eco.mk sets it)
+set_thread_count [::flow::env THREADS 8]
 ::flow::apply_dont_use
 set block [::flow::block]
 set db [ord::get_db]
@@ -177,6 +176,7 @@ proc sweepable {inst} {
     return [expr {![regexp {^(SDF|DFF|ASYNC_DFF|ICG)} [[$inst getMaster] getName]]}]
 }
 set swept 0
+set swept_names {}
 while {[llength $dead]} {
     set net [$block findNet [lindex $dead end]]
     set dead [lrange $dead 0 end-1]
@@ -199,12 +199,17 @@ while {[llength $dead]} {
                 lappend dead [[$iterm getNet] getName]
             }
         }
+        lappend swept_names [::flow::plain_name $inst]
         odb::dbInst_destroy $inst
         incr swept
     }
     if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
 }
 dict set fig eco_cells_swept $swept
+# The swept cells, which the sign-off's frozen placement must list as removed
+set fh [open $work.removed.txt w]
+foreach name [lsort $swept_names] { puts $fh $name }
+close $fh
 puts "eco: [llength $gates] gates copied, [llength $registers] D pins moved, $swept cells swept"
 
 # Returns the centre of an instance or a port
