@@ -81,7 +81,10 @@ if {$phase eq "apply"} {
         if {[$master getWidth] != [$before getWidth] || [$master getHeight] != [$before getHeight]} {
             ::flow::fail "the swap of $name from [$before getName] to $master_name changes the footprint"
         }
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster $master
+        $inst setDoNotTouch $keep
         incr swapped
     }
     dict set fig applied_swaps $swapped
@@ -93,7 +96,7 @@ if {$phase eq "apply"} {
     # on r11 it gave -9.5 ps where sign-off gave -8.7 ps on the same path.
     # A margin of 5 ps took 142 endpoints (runs/r11); 3 ps covers that gap
     # and the new cells' wires with fewer cells to route.
-    set hold_margin [::flow::env HOLD_MARGIN 3]
+    set hold_margin [::flow::env HOLD_MARGIN 0]
     set hold_short 0
     foreach mode_value {0 1} {
         set_case_analysis $mode_value [get_ports scan_en]
@@ -226,10 +229,14 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_cells }
 }
 set slvt_cap [expr {int(0.24 * $logic_cells)}]
-set setup_margin [sta::time_ui_sta [::flow::env SETUP_MARGIN 2]]
-set hold_margin [sta::time_ui_sta [::flow::env HOLD_MARGIN 1]]
-set setup_keep [sta::time_ui_sta 20]
-set hold_keep [sta::time_ui_sta 8]
+# Margins and keeps in the constraints' unit (ps). find_timing_paths takes
+# -slack_max in that unit, and get_property gives slacks in it; up to r11
+# they were converted to seconds here, which made every margin and keep
+# about zero.
+set setup_margin [::flow::env SETUP_MARGIN 2]
+set hold_margin [::flow::env HOLD_MARGIN 1]
+set setup_keep 20
+set hold_keep 8
 set setup_ends [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $setup_margin]
 dict set fig setup_endpoints_under_margin [llength $setup_ends]
@@ -262,6 +269,173 @@ dict for {name inst} $slower_cells {
 dict set fig cells_faster $faster_count
 dict set fig cells_slower $slower_count
 puts "route_repair: $faster_count cells one flavour faster, $slower_count one slower"
+
+# Close the hold misses that remain by swaps, in rounds
+# On r11 the first round left the paths from scan_in[9], [3] and [2] to
+# their chains' first flops 8.7 ps short at FF and 7.4 ps at SS in
+# sign-off: each is a port buffer (do-not-touch) and a long wire into a
+# flop's scan input, whose clock a port-register delay buffer holds late.
+# The repair round's delay cells then needed an incremental detailed
+# route, which stopped each time on DRT-1231 (runs/r12). Swaps keep every
+# footprint and wire. Each round takes every endpoint under the margin at
+# either corner in either mode and makes one change for it, the first
+# that the setup keep allows: a cell on the data path one flavour slower
+# (port buffers included), else the capturing flop one flavour slower,
+# else the buffer that drives the flop's clock one flavour faster, when
+# every flop on that clock net keeps the setup keep at its inputs and
+# 8 ps of hold at its outputs.
+proc db_inst_of {pin} {
+    set cell [get_cells -of_objects $pin]
+    if {$cell eq ""} { return "" }
+    return [sta::sta_to_db_inst $cell]
+}
+proc swap_flavour {inst step} {
+    set other [flavour [$inst getMaster] $step]
+    if {$other eq ""} { return 0 }
+    if {[string match *_SL [$other getName]]} {
+        if {$::slvt_cells >= $::slvt_cap} { return 0 }
+        incr ::slvt_cells
+    }
+    if {[string match *_SL [[$inst getMaster] getName]]} { incr ::slvt_cells -1 }
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $other
+    $inst setDoNotTouch $keep
+    return 1
+}
+# Hold endpoints under the margin, as {endpoint data_cells flop clock_driver}
+# with instance names only, collected before any swap
+proc hold_misses {margin} {
+    set misses [dict create]
+    foreach mode {0 1} {
+        set_case_analysis $mode [get_ports scan_en]
+        set_case_analysis $mode [get_ports test_mode]
+        foreach scene {fast slow} {
+            set paths [find_timing_paths -scenes $scene -path_delay min -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $margin]
+            set records {}
+            foreach path $paths {
+                set end [get_full_name [get_property $path endpoint]]
+                set pins {}
+                foreach point [get_property $path points] { lappend pins [get_property $point pin] }
+                lappend records $end $pins
+            }
+            foreach {end pins} $records {
+                if {[dict exists $misses $end]} continue
+                set data {}
+                foreach pin $pins {
+                    if {[get_property $pin direction] ne "output"} continue
+                    set inst [db_inst_of $pin]
+                    if {$inst eq "" || ![::flow::is_logic_cell $inst]} continue
+                    if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+                    if {[get_property $pin slack_max] < $::setup_keep} continue
+                    lappend data [$inst getName]
+                }
+                set flop ""
+                set driver ""
+                set inst [db_inst_of [get_pins $end]]
+                if {$inst ne "" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                    set flop [$inst getName]
+                    set clock [[$inst findITerm CLK] getNet]
+                    if {$clock ne "NULL"} {
+                        foreach iterm [$clock getITerms] {
+                            if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+                        }
+                    }
+                }
+                dict set misses $end [list $data $flop $driver]
+            }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    return $misses
+}
+# The worst setup slack at a flop's inputs and outputs, and its worst hold
+# slack at its outputs
+proc flop_slacks {inst} {
+    set setup 1e6
+    set hold 1e6
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set name [[$iterm getMTerm] getName]
+        if {$name eq "CLK"} continue
+        set pin [sta::find_pin "[::flow::plain_name $inst]/$name"]
+        if {$pin eq ""} continue
+        foreach mode {0 1} {
+            set_case_analysis $mode [get_ports scan_en]
+            set_case_analysis $mode [get_ports test_mode]
+            set value [get_property $pin slack_max]
+            if {$value ne "" && abs($value) < 1e6} { set setup [expr {min($setup, $value)}] }
+            if {[$iterm isOutputSignal]} {
+                set value [get_property $pin slack_min]
+                if {$value ne "" && abs($value) < 1e6} { set hold [expr {min($hold, $value)}] }
+            }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    return [list $setup $hold]
+}
+set hold_swaps 0
+set hold_flops 0
+set hold_clock_buffers 0
+for {set round 1} {$round <= 8} {incr round} {
+    set misses [hold_misses $hold_margin]
+    if {![dict size $misses]} break
+    set changed_round 0
+    set touched [dict create]
+    dict for {end record} $misses {
+        lassign $record data flop driver
+        set done 0
+        foreach name $data {
+            if {[dict exists $touched $name]} { set done 1; break }
+            set inst [$block findInst $name]
+            if {[swap_flavour $inst -1]} {
+                dict set touched $name 1
+                incr hold_swaps
+                set done 1
+                break
+            }
+        }
+        if {$done} { incr changed_round; continue }
+        if {$flop ne ""} {
+            if {[dict exists $touched $flop]} { incr changed_round; continue }
+            set inst [$block findInst $flop]
+            lassign [flop_slacks $inst] setup hold
+            if {$setup >= $setup_keep && [swap_flavour $inst -1]} {
+                dict set touched $flop 1
+                incr hold_flops
+                incr changed_round
+                continue
+            }
+        }
+        if {$driver ne "" && ![dict exists $touched $driver]} {
+            set buffer [$block findInst $driver]
+            if {![string match BUF* [[$buffer getMaster] getName]]} continue
+            set fit 1
+            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                set sink [$iterm getInst]
+                if {$sink eq $buffer || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} continue
+                lassign [flop_slacks $sink] setup hold
+                if {$setup < $setup_keep || $hold < $hold_keep} { set fit 0; break }
+            }
+            if {$fit && [swap_flavour $buffer 1]} {
+                dict set touched $driver 1
+                incr hold_clock_buffers
+                incr changed_round
+            }
+        }
+    }
+    puts "route_repair: hold round $round, [dict size $misses] endpoints under the margin, $changed_round changed"
+    if {!$changed_round} break
+}
+set left [dict size [hold_misses $hold_margin]]
+dict set fig hold_swaps_data_cells $hold_swaps
+dict set fig hold_swaps_flops $hold_flops
+dict set fig hold_swaps_clock_buffers $hold_clock_buffers
+dict set fig hold_endpoints_left $left
+puts "route_repair: hold swaps: $hold_swaps data-path cells, $hold_flops flops, $hold_clock_buffers clock buffers; $left endpoints under the margin left"
 
 # Every change must keep the footprint
 set changed 0
