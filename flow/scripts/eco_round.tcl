@@ -100,8 +100,17 @@ proc ::eco::close_route {snapshot work} {
         if {![dict exists $current $name] && ![string match FILLER* [lindex $record 1]]} { incr removed }
     }
 
-    # Destroy the wires of changed nets
+    # Count the changed nets, then destroy every net's wires
+    # The incremental detailed route kept the unchanged wires, and in a
+    # fresh session it read about 1,200 violations on them that its
+    # rip-up passes never cleared (370 on M1 and 824 on M2 in the repair
+    # round of r12, 324 and 734 in the ECO trial on r10). Its third pass
+    # then stopped on DRT-1231 at the same flop's scan input in r11 and
+    # r12, even with that flop's nets cleared and no new cell beside it.
+    # Every wire is destroyed and the router starts from the guides, which
+    # the incremental global route kept for unchanged nets.
     set rerouted 0
+    set cleared 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
@@ -114,16 +123,16 @@ proc ::eco::close_route {snapshot work} {
                 }
             }
         }
-        if {!$changed} continue
-        incr rerouted
+        if {$changed} { incr rerouted }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    puts "eco: $added cells added, $resized resized, $removed removed, $rerouted nets to route again"
+    puts "eco: $added cells added, $resized resized, $removed removed, $rerouted nets changed, $cleared nets' wires destroyed"
     global_route -end_incremental -congestion_report_file $work.congestion.rpt
 
-    # Route the changed nets in detail
+    # Route every net in detail from the guides
     # On DRT-1231 the wires of every net on the named pins' cells are
     # destroyed and the router runs again, up to two more times.
     for {set attempt 1} {1} {incr attempt} {
@@ -138,7 +147,7 @@ proc ::eco::close_route {snapshot work} {
         foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
             dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
         }
-        set cleared 0
+        set retry_cleared 0
         foreach name [dict keys $cells] {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} { ::flow::fail "DRT-1231 names $name, which is not in the block" }
@@ -146,10 +155,10 @@ proc ::eco::close_route {snapshot work} {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
                 odb::dbWire_destroy [$net getWire]
-                incr cleared
+                incr retry_cleared
             }
         }
-        puts "eco: DRT-1231 on [dict size $cells] cells, $cleared nets cleared, route attempt [expr {$attempt + 1}]"
+        puts "eco: DRT-1231 on [dict size $cells] cells, $retry_cleared nets cleared, route attempt [expr {$attempt + 1}]"
     }
     set markers [::flow::router_markers $work.drc.rpt]
     if {$markers > 0} {
@@ -157,5 +166,5 @@ proc ::eco::close_route {snapshot work} {
     }
     ::flow::fill_rows
     return [dict create eco_cells_added $added eco_cells_resized $resized eco_cells_removed $removed \
-        eco_nets_rerouted $rerouted eco_drc_markers $markers]
+        eco_nets_rerouted $rerouted eco_nets_wires_destroyed $cleared eco_drc_markers $markers]
 }
