@@ -352,7 +352,10 @@ proc hold_misses {margin} {
     return $misses
 }
 # The worst setup slack at a flop's inputs and outputs, and its worst hold
-# slack at its outputs
+# slack at its outputs, in the functional mode that the caller has set.
+# Each change of case analysis times the whole block again, so the shift
+# mode is not read here: its setup slack is over 1.8 ns, and a hold miss
+# that a swap makes in it is found by the next round.
 proc flop_slacks {inst} {
     set setup 1e6
     set hold 1e6
@@ -362,19 +365,13 @@ proc flop_slacks {inst} {
         if {$name eq "CLK"} continue
         set pin [sta::find_pin "[::flow::plain_name $inst]/$name"]
         if {$pin eq ""} continue
-        foreach mode {0 1} {
-            set_case_analysis $mode [get_ports scan_en]
-            set_case_analysis $mode [get_ports test_mode]
-            set value [get_property $pin slack_max]
-            if {$value ne "" && abs($value) < 1e6} { set setup [expr {min($setup, $value)}] }
-            if {[$iterm isOutputSignal]} {
-                set value [get_property $pin slack_min]
-                if {$value ne "" && abs($value) < 1e6} { set hold [expr {min($hold, $value)}] }
-            }
+        set value [get_property $pin slack_max]
+        if {$value ne "" && abs($value) < 1e6} { set setup [expr {min($setup, $value)}] }
+        if {[$iterm isOutputSignal]} {
+            set value [get_property $pin slack_min]
+            if {$value ne "" && abs($value) < 1e6} { set hold [expr {min($hold, $value)}] }
         }
     }
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
     return [list $setup $hold]
 }
 set hold_swaps 0
