@@ -283,7 +283,7 @@ puts "route_repair: $faster_count cells one flavour faster, $slower_count one sl
 # (port buffers included), else the capturing flop one flavour slower,
 # else the buffer that drives the flop's clock one flavour faster, when
 # every flop on that clock net keeps the setup keep at its inputs and
-# 8 ps of hold at its outputs.
+# outputs and 4 ps of hold at its outputs.
 proc db_inst_of {pin} {
     set cell [get_cells -of_objects $pin]
     if {$cell eq ""} { return "" }
@@ -374,6 +374,11 @@ proc flop_slacks {inst} {
     }
     return [list $setup $hold]
 }
+# A clock buffer one flavour faster moves its sinks' clock about 1 to 2 ps
+# earlier at FF, so its flops keep 4 ps of hold at their outputs; on r12
+# the 8 ps of the data-path rule held back the buffer of u3_slots[3],
+# whose tightest sink had 4.6 ps.
+set clock_hold_keep 4
 set hold_swaps 0
 set hold_flops 0
 set hold_clock_buffers 0
@@ -415,7 +420,7 @@ for {set round 1} {$round <= 8} {incr round} {
                 set sink [$iterm getInst]
                 if {$sink eq $buffer || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} continue
                 lassign [flop_slacks $sink] setup hold
-                if {$setup < $setup_keep || $hold < $hold_keep} { set fit 0; break }
+                if {$setup < $setup_keep || $hold < $clock_hold_keep} { set fit 0; break }
             }
             if {$fit && [swap_flavour $buffer 1]} {
                 dict set touched $driver 1
