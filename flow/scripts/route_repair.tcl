@@ -281,9 +281,9 @@ puts "route_repair: $faster_count cells one flavour faster, $slower_count one sl
 # either corner in either mode and makes one change for it, the first
 # that the setup keep allows: a cell on the data path one flavour slower
 # (port buffers included), else the capturing flop one flavour slower,
-# else the buffer that drives the flop's clock one flavour faster, when
-# every flop on that clock net keeps the setup keep at its inputs and
-# outputs and 4 ps of hold at its outputs.
+# else the nearest of the (up to three) buffers above the flop's clock pin
+# that can go one flavour faster, when every flop below it keeps the setup
+# keep at its inputs and outputs and 4 ps of hold at its outputs.
 proc db_inst_of {pin} {
     set cell [get_cells -of_objects $pin]
     if {$cell eq ""} { return "" }
@@ -332,18 +332,23 @@ proc hold_misses {margin} {
                     lappend data [$inst getName]
                 }
                 set flop ""
-                set driver ""
+                set drivers {}
                 set inst [db_inst_of [get_pins $end]]
                 if {$inst ne "" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
                     set flop [$inst getName]
                     set clock [[$inst findITerm CLK] getNet]
-                    if {$clock ne "NULL"} {
+                    # The buffers above the flop's clock pin, nearest first
+                    for {set level 0} {$level < 3 && $clock ne "NULL"} {incr level} {
+                        set driver ""
                         foreach iterm [$clock getITerms] {
-                            if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+                            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
                         }
+                        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+                        lappend drivers [$driver getName]
+                        set clock [[$driver findITerm A] getNet]
                     }
                 }
-                dict set misses $end [list $data $flop $driver]
+                dict set misses $end [list $data $flop $drivers]
             }
         }
     }
@@ -374,6 +379,23 @@ proc flop_slacks {inst} {
     }
     return [list $setup $hold]
 }
+# The flops below a clock buffer, through up to depth more buffers
+proc clock_flops {buffer depth} {
+    set found {}
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $buffer || ![$iterm isInputSignal]} continue
+        set master [[$sink getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend found $sink
+        } elseif {$depth > 0 && [string match BUF* $master]} {
+            lappend found {*}[clock_flops $sink [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
 # A clock buffer one flavour faster moves its sinks' clock about 1 to 2 ps
 # earlier at FF, so its flops keep 4 ps of hold at their outputs; on r12
 # the 8 ps of the data-path rule held back the buffer of u3_slots[3],
@@ -388,7 +410,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set changed_round 0
     set touched [dict create]
     dict for {end record} $misses {
-        lassign $record data flop driver
+        lassign $record data flop drivers
         set done 0
         foreach name $data {
             if {[dict exists $touched $name]} { set done 1; break }
@@ -412,20 +434,21 @@ for {set round 1} {$round <= 8} {incr round} {
                 continue
             }
         }
-        if {$driver ne "" && ![dict exists $touched $driver]} {
+        foreach driver $drivers {
+            if {[dict exists $touched $driver]} break
             set buffer [$block findInst $driver]
-            if {![string match BUF* [[$buffer getMaster] getName]]} continue
+            if {[flavour [$buffer getMaster] 1] eq ""} continue
             set fit 1
-            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-                set sink [$iterm getInst]
-                if {$sink eq $buffer || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} continue
+            foreach sink [clock_flops $buffer 2] {
                 lassign [flop_slacks $sink] setup hold
                 if {$setup < $setup_keep || $hold < $clock_hold_keep} { set fit 0; break }
             }
-            if {$fit && [swap_flavour $buffer 1]} {
+            if {!$fit} break
+            if {[swap_flavour $buffer 1]} {
                 dict set touched $driver 1
                 incr hold_clock_buffers
                 incr changed_round
+                break
             }
         }
     }
