@@ -144,7 +144,7 @@ eco-bench:
 	cd $(ECO_FUNCTION) && signoff run signoff/tage_eco.toml --only design,bench,coverage,mutants \
 	    --out $(REPO)/build/signoff/eco_function
 
-ci: bench eco-bench ci-flow early
+ci: bench eco-bench eco-except-bad ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(PD) $(STAMPS)

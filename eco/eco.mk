@@ -21,7 +21,7 @@ ECO_BASE_NETLIST ?= $(NETLIST)
 # The ECO route runs alone, with the thread count of the layout stages.
 ECO_THREADS      ?= 8
 
-.PHONY: eco-synth eco eco-final eco-except eco-verify eco-rehearsal
+.PHONY: eco-synth eco eco-final eco-except eco-except-bad eco-verify eco-rehearsal
 
 # Synthesize a patched copy of the committed tree
 eco-synth:
@@ -77,6 +77,19 @@ eco-final: eco
 	    --limit-percent $(ECO_LIMIT) | tee $(ECO_FINAL)/tage_eco.compare.txt; exit $${PIPESTATUS[0]}
 	@python3 eco/frozen_except.py $(ECO_PD)/tage_eco.removed.txt signoff/tage_eco.toml --check \
 	    || { echo "eco-final: run 'make eco-except' and commit signoff/tage_eco.toml"; exit 1; }
+
+# The except check seen failing on a stale list and passing on a current one
+eco-except-bad:
+	@mkdir -p $(ECO_DIR)/except-bad
+	@head -2 tests/cases/eco/removed.txt > $(ECO_DIR)/except-bad/short.txt
+	@cp signoff/tage_eco.toml $(ECO_DIR)/except-bad/stale.toml
+	@python3 eco/frozen_except.py $(ECO_DIR)/except-bad/short.txt $(ECO_DIR)/except-bad/stale.toml > /dev/null
+	@if python3 eco/frozen_except.py tests/cases/eco/removed.txt $(ECO_DIR)/except-bad/stale.toml --check; then \
+	    echo "eco-except-bad: the check passed on a stale list"; exit 1; fi
+	@cp $(ECO_DIR)/except-bad/stale.toml $(ECO_DIR)/except-bad/current.toml
+	@python3 eco/frozen_except.py tests/cases/eco/removed.txt $(ECO_DIR)/except-bad/current.toml > /dev/null
+	@python3 eco/frozen_except.py tests/cases/eco/removed.txt $(ECO_DIR)/except-bad/current.toml --check
+	@echo "eco-except-bad: the check failed on the stale list and passed on the current one"
 
 # Writes the swept cells into the ECO's sign-off configuration
 eco-except:

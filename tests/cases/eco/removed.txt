@@ -1,0 +1,3 @@
+_10001_
+_10002_
+_20003_
