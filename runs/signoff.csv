@@ -10,15 +10,15 @@ tage,bench_update_interval_cycles_loop_one,3
 tage,bench_update_interval_cycles_loop_three,1.68
 tage,bench_update_interval_cycles_same_side,2.16
 tage,bench_update_interval_cycles_sequential,1.42
-tage,cell_area_um2,7990.89
+tage,cell_area_um2,7995.61
 tage,core_area_um2,33802.3
 tage,die_area_um2,35444.6
 tage,excepted_endpoints,0
 tage,exceptions,4
-tage,hold_slack_ns,-0.010386
+tage,hold_slack_ns,0.001072
 tage,period_ns,1.176
-tage,power_mw,65.6987
-tage,setup_slack_ns,0.013521
+tage,power_mw,65.6643
+tage,setup_slack_ns,0.004043
 tage,synth_cells,51168
 tage,timed_endpoints,34048
-tage,wire_length_um,464307
+tage,wire_length_um,462323
