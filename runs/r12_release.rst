@@ -90,3 +90,85 @@ flag lifted for the swap), the capturing flop one flavour slower, or the
 buffer that drives the flop's clock one flavour faster if every flop on
 that net keeps 20 ps of setup and 4 ps of hold. The apply phase then runs
 an ECO round only for a slew, capacitance or hold miss under 0 ps.
+
+The first attempt read the flops' slacks in both modes for every pin, and
+each change of case analysis timed the whole block again; it was stopped
+after 20 minutes in its first round and now reads them in the functional
+mode only (shift setup slack is over 1.8 ns, and a hold miss that a swap
+makes in shift mode is found by the next round). The second attempt held
+the clock buffer of ``u3_slots[3]`` back, because one of its flops had
+4.6 ps of hold at its output against the keep of 8 ps, and left -0.7 ps;
+the keep for a clock buffer is now 4 ps, since one flavour moves its
+sinks' clock by about 1 to 2 ps. The third tried only the buffer that
+drives the flop's clock pin, which was ``port_clock_delay_4``, already at
+SL; the rounds now walk up to three buffers above the clock pin and check
+every flop below the one they swap.
+
+Repair stage (5dc444d)
+----------------------
+
+.. code-block:: text
+
+   route_repair: 0 cells one flavour faster, 15 one slower
+   route_repair: hold round 1, 11 endpoints under the margin, 11 changed
+   route_repair: hold round 2, 3 endpoints under the margin, 3 changed
+   route_repair: hold round 3, 1 endpoints under the margin, 1 changed
+   route_repair: hold swaps: 3 data-path cells, 9 flops, 4 clock buffers; 0 endpoints under the margin left
+   route_repair: before_hold_wns_fast_ps      -9.5
+   route_repair: after_setup_wns_slow_ps      4.0
+   route_repair: after_hold_wns_slow_ps       1.9
+   route_repair: after_hold_wns_fast_ps       1.1
+   route_repair: 31 swaps applied; 0 slew, 0 capacitance violations and 0 hold endpoints under 0 ps left
+
+The 31 swaps are 15 cells on hold paths made slower in the first pass
+(hold delay cells and gates), 3 port buffers (``scan_in[9]``, ``[3]`` and
+``[2]``) from LVT to RVT, 9 flops from LVT to RVT, and 4 clock buffers one
+flavour faster (``port_clock_delay_4``, ``leaf_split_9``,
+``clkbuf_3_3__f_u_engine.u3_clk`` and one more level above
+``u3_slots[3]``), listed in ``build/flow/pd/5_1_repair.swaps``. With no
+miss left, the apply phase ran no ECO round, so the repair stage added no
+cell and no wire, and the final database has the 55,009 placed cells of
+r11.
+
+Sign-off of the original (1f8655d)
+----------------------------------
+
+``make signoff-original SIGNOFF_JOBS=6`` in the clean clone:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 366 s
+   PASS  clocks       10 of 10 items passed, 626 s
+   PASS  routing      6 of 6 items passed, 738 s
+   PASS  ir           2 of 2 items passed, 841 s
+   PASS  mutants      2 of 2 items passed, 991 s
+   PASS  drc          3 of 3 items passed, 1048 s
+   SIGNOFF PASS tage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks that follow passed: the layout checker (9 of 9, SLVT 17.3%),
+the clock report (port registers 41.1 ps from the mean at SS, 26.7 ps at
+FF; worst clock slew 119.5 ps), the scan shift simulation (32 of 32
+chains) and the four-state reset simulation (RTL and netlist). A first
+run of the same target stopped at ``slack``, which failed only because the
+pending row for hold had been read before it was removed; it was stopped
+and run again.
+
+==============================  =========================  =========================
+Figure (sign-off)               r11, before the ECO round  r12
+==============================  =========================  =========================
+Setup WNS, SS (TNS)             +4.0 ps (0)                +4.0 ps (0)
+Setup WNS, FF                   +121.6 ps                  +121.6 ps
+Hold WNS, FF                    -8.7 ps (5 endpoints)      +1.1 ps (+1.4 ps in shift)
+Hold WNS, SS                    -7.4 ps                    +3.9 ps
+Slew and capacitance            none over                  none over
+Port-register arrival, SS       41.1 ps                    41.1 ps
+Register skew, SS               107.3 ps                   107.3 ps
+Routing, DRC, LVS               pass                       pass
+IR drop, worst rail             2.08%                      2.08%
+Power, TT                       65.7 mW                    65.7 mW
+Placed cells                    55,009                     55,009
+==============================  =========================  =========================
+
+The flow's final stage read setup +4.0 ps at SS and hold +1.1 ps at FF
+(+1.9 ps at SS) on the same database: equal to sign-off at FF, and 2.0 ps
+more pessimistic at SS, where sign-off reads +3.9 ps.
