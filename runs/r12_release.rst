@@ -120,12 +120,13 @@ Repair stage (5dc444d)
    route_repair: after_hold_wns_fast_ps       1.1
    route_repair: 31 swaps applied; 0 slew, 0 capacitance violations and 0 hold endpoints under 0 ps left
 
-The 31 swaps are 15 cells on hold paths made slower in the first pass
-(hold delay cells and gates), 3 port buffers (``scan_in[9]``, ``[3]`` and
-``[2]``) from LVT to RVT, 9 flops from LVT to RVT, and 4 clock buffers one
-flavour faster (``port_clock_delay_4``, ``leaf_split_9``,
-``clkbuf_3_3__f_u_engine.u3_clk`` and one more level above
-``u3_slots[3]``), listed in ``build/flow/pd/5_1_repair.swaps``. With no
+The 31 swaps, listed in ``build/flow/pd/5_1_repair.swaps``, are 15 cells
+on hold paths made slower in the first pass (11 hold delay cells from LVT
+to RVT, 4 ``AO221x1`` gates from SLVT to LVT), 3 port buffers
+(``scan_in[9]``, ``[3]`` and ``[2]``) from LVT to RVT, 9 flops from LVT to
+RVT, and 4 clock buffers from LVT to SLVT (``port_clock_delay_4`` and
+``clkbuf_3_2__f_u_engine.u3_clk`` above ``u3_slots[3]``,
+``clkbuf_3_3__f_u_engine.u3_clk`` and ``leaf_split_9``). With no
 miss left, the apply phase ran no ECO round, so the repair stage added no
 cell and no wire, and the final database has the 55,009 placed cells of
 r11.
