@@ -120,6 +120,17 @@ detailed routing, which no run below reached.
      - -8.7 (sign-off, FF)
      - 0
      - 0 router markers, DRC and LVS pass
+   * - :doc:`r12_release`
+     - 24b1f2b to 1f8655d
+     - repair stage by swaps, final database, whole sign-off: SIGNOFF PASS; the first repair attempt's incremental ECO route stopped on DRT-1231
+     - 8
+     - 55,009 placed
+     - 7,995.6 (sign-off)
+     - +4.0 (extracted)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
 
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
