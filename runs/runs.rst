@@ -5,7 +5,7 @@ Each row is a run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with the functional constraints, 5% OCV and 35 ps setup
 uncertainty. Before the clock tree the clocks are ideal, so hold and skew are
 not yet meaningful there. Routing overflow and DRC counts start at global and
-detailed routing, which no run below reached.
+detailed routing, which the runs from r07 on reached.
 
 .. list-table::
    :header-rows: 1
