@@ -173,3 +173,58 @@ Placed cells                    55,009                     55,009
 The flow's final stage read setup +4.0 ps at SS and hold +1.1 ps at FF
 (+1.9 ps at SS) on the same database: equal to sign-off at FF, and 2.0 ps
 more pessimistic at SS, where sign-off reads +3.9 ps.
+
+Views of the original
+---------------------
+
+``make views`` built all nine views from the r12 final database in the
+clean clone, each Liberty model in a session of its own corner, and read
+the LEF and both models back with the same 254 pins. The sessions read:
+
+.. code-block:: text
+
+   views: func slow worst setup slack 4.0 ps, hold 1.9 ps
+   views: func fast worst setup slack 121.6 ps, hold 1.1 ps
+   views: slow worst setup slack 4.1 ps, hold -11.9 ps
+   views: fast worst setup slack 129.2 ps, hold -0.3 ps
+
+The last two lines come from the model sessions, whose SDC has no
+``set_driving_cell`` and so ideal input edges; the paths behind their
+hold figures were not read.
+
+Two-entry allocation ECO (635bb22)
+----------------------------------
+
+``make eco-final`` in the same clone took the r12 final database as its
+start. The patched copy's synthesis was kept from r11, its inputs
+unchanged.
+
+.. code-block:: text
+
+   eco_cones: 32 registers with a changed next-state function
+   eco_cones: 416 gates to copy, 116 leaf nets (116 DFFHQN)
+   eco: 416 gates copied, 32 D pins moved, 174 cells swept
+   [INFO RSZ-0038] Inserted 9 buffers in 8 nets.
+   hold: round 1, worst 0.0 ps, 30 cells added, 0 endpoints held back by setup
+   hold: round 2, worst -9.2 ps, 4 cells added, 0 endpoints held back by setup
+   hold: round 3, worst 0.0 ps, 1 cells added, 0 endpoints held back by setup
+   eco: setup at the patched registers 356.2 ps, whole block 4.0 ps
+   Total cells:                     460
+   Total Placement Failures:          0
+   max displacement           20.1 u
+   eco: 460 cells added, 0 resized, 174 removed, 684 nets changed, 55318 nets' wires destroyed
+
+The hold rounds print a worst of 0.0 ps when every endpoint under the
+3 ps margin is still positive. The 460 new cells are the 416 copied
+gates, 9 slew buffers and 35 delay cells, each placed with a free site on
+either side and every other cell locked. The 174 swept cells are listed in
+``build/eco/pd/tage_eco.removed.txt``, which ``eco/frozen_except.py`` wrote
+into the ``except`` list of ``signoff/tage_eco.toml``.
+
+The detailed route starts from the guides with every wire destroyed:
+
+=========  ==============  ============
+Iteration  Violations      Elapsed
+=========  ==============  ============
+0          22,909
+1          4,100
