@@ -175,8 +175,8 @@ signoff-original: final
 # The patches leave signoff/ alone, so the copy takes the current one.
 signoff-eco: eco-final
 	cp signoff/* $(ECO_COPY)/signoff/
-	cd $(ECO_COPY) && signoff run signoff/tage_eco.toml -j $(SIGNOFF_JOBS) --record \
-	    --out $(REPO)/build/signoff/tage_eco || status=1; \
+	(cd $(ECO_COPY) && signoff run signoff/tage_eco.toml -j $(SIGNOFF_JOBS) --record \
+	    --out $(REPO)/build/signoff/tage_eco) || status=1; \
 	{ grep -v '^tage_eco,' runs/signoff.csv; grep '^tage_eco,' $(ECO_COPY)/runs/signoff.csv; } > runs/signoff.csv.new \
 	    && mv runs/signoff.csv.new runs/signoff.csv || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DB=$(ECO_FINAL)/tage_eco.odb || status=1; \
