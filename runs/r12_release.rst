@@ -226,5 +226,93 @@ The detailed route starts from the guides with every wire destroyed:
 =========  ==============  ============
 Iteration  Violations      Elapsed
 =========  ==============  ============
-0          22,909
-1          4,100
+0          22,909          21 min 26 s
+1          4,100           29 min 54 s
+2          3,398           21 min 28 s
+3          115             13 min 17 s
+4          2               2 min 12 s
+5          0               17 s
+=========  ==============  ============
+
+The detailed route took 88 min 38 s and the whole stage 93 min (27.6 GB
+peak), close to the r11 route from the tree (96 min). ``make eco-final``
+then wrote the final views and checked the size and the frozen layout:
+
+.. code-block:: text
+
+   outline: PASS
+   pins (294 shapes): PASS
+   pin order (184 north, 68 west): PASS
+   macro placement (16 macros): PASS
+   standard cells: 55009 original, 55295 ECO
+   ECO size: PASS (634 changed of 55009, 1.15% against 3%)
+   frozen_except: signoff/tage_eco.toml lists the 174 removed cells
+
+The project's own size check counts the removed cells too (634); the
+issue's bound counts added and resized instances, 460 of 55,009 (0.84%).
+But the final stage, on the ECO's own extraction, read:
+
+.. code-block:: text
+
+   setup_wns_slow_ps                -616.6
+   setup_tns_slow_ps                -20183.2
+   hold_wns_slow_ps                 -1.7
+   hold_wns_fast_ps                 -7.6
+
+Sign-off of the ECO (f4cc8e8 for the own checks)
+------------------------------------------------
+
+``make signoff-eco`` ran the sign-off command in the patched copy:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 226 s
+   FAIL  electrical   11 of 13 items passed, 258 s
+         fail slew/func/SS: 12 pins over; worst eco_cell_102/D 0.3703 ns (at most 0.32), eco_cell_110/D 0.3698 ns (at most 0.32)
+   FAIL  slack        27 of 33 items passed, 264 s
+         fail setup/func/SS: -0.61665 ns (at least 0), u_engine.enable_mask[7]$_SDFF_PN1_/QN to u_engine.u5_allocate[9]$_DFF_P_/D; 308 of 17537 endpoints miss, by 20.18 ns in all
+         fail hold/func/SS: -0.001369 ns (at least 0), scan_in[26] to g_table[7].u_tile.u_buffer.g_entry[3].index[7]$_DFF_P_/SI; 1 of 17537 endpoints miss
+         fail hold/func/FF: -0.007618 ns (at least 0), g_table[7].u_tile.u4_word[47]$_DFF_P_/QN to g_table[6].u_tile.u_buffer.g_entry[3].word[21]$_DFF_P_/SI; 1 of 17537 endpoints miss
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL tage_eco (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check passed with placement kept (0 changes outside the 174
+listed cells), and the goal ``eco_changed_pct`` read 0.836 against 3.
+``lock`` read N/A, because the patched copy has no lock folder beside it;
+the original's run judged the same limit files. The target's own checks
+did not run after the sign-off command: the recipe changed into the copy
+for it and stayed there, so the checks looked for their files in the copy
+and failed. The recipe now runs the command in a subshell (f4cc8e8), and
+the rest of the recipe was run by hand in the clean clone: the layout
+checker, the clock report (port registers 40.3 ps from the mean at SS,
+26.1 ps at FF; mean insertion 361.3 ps at SS, 7 ps less than the original,
+since every clock net was routed again) and the rest listed below.
+
+Cause of the ECO's misses
+-------------------------
+
+The worst path runs from ``enable_mask[7]`` through 16 copied gates to
+``u5_allocate[9]``, with slews up to 310 ps on ``x1`` gates that drive up to
+29 fF. The ECO stage copied the patched synthesis' gates as they were,
+repaired slew and hold but not setup, and timed the cones with no
+parasitics on their new nets: its check at the patched registers read
++356.2 ps before routing. The original's gates went through setup repair
+at placement, after the tree and at global route; the copied ones went
+through none. The hold and slew misses come from the same cause (new
+nets timed without wire) and from routing every net again, which moved
+the clock arrivals by a few picoseconds.
+
+A probe on the ECO's final database, with every wire destroyed and
+placement parasitics, read -350.4 ps, and ``repair_timing -setup`` (no
+SLVT) reached +1.8 ps with 22 cells added and 84 resized:
+
+.. code-block:: text
+
+   placement_estimate: setup slow -350.4 ps tns -11329.3, hold fast -6.1 ps
+   [INFO RSZ-0051] Resized 134 instances: 72 up, 0 up match, 0 down, 62 VT
+   after_repair_no_slvt: setup slow 1.8 ps tns 0.0, hold fast -6.3 ps
+   repair: 22 added, 84 resized
+
+The same call on the routed database, with its wires kept, crashed in the
+global router's callback (``GRouteDbCbk::instItermsDirty`` from
+``swapMaster``), as the resizer did on a routed database in r09.
