@@ -16,11 +16,23 @@ empty-folder build of r11, their inputs unchanged; the repair stage and
 the final stage at commit 5dc444d), and signed off by
 `make signoff-original` at commit 1f8655d. The last miss of r11, hold
 on three scan_in paths, is closed by threshold-voltage swaps on the
-routed database, which need no new cell and no new wire. The two-entry
-allocation ECO is being applied to this database; its sign-off and
-release 1.0 are open.
+routed database, which need no new cell and no new wire.
+
+The two-entry allocation ECO is **not signed off**, and release 1.0 is
+**not declared**. Applied to the r12 database by `make eco-final`, it
+keeps the outline, pins, pin order, macros and the place of every
+unchanged cell, and adds 460 instances (0.84%, bound 3%), but sign-off
+gives SIGNOFF FAIL: setup -616.7 ps at SS on 308 endpoints, hold -7.6 ps
+at FF and -1.4 ps at SS, and 12 pins over the slew limit, all on or near
+the copied allocation cones. The ECO stage copied the patched synthesis'
+gates without setup repair and timed them with no wire; it now repairs
+on placement and global-route parasitics in a session of its own
+(runs/r12), which has not yet been run through detailed routing.
 
 ![Routed layout, run r12](runs/routed_r12.png)
+
+The ECO database of r12 (not signed off) is pictured in
+`runs/routed_r12_eco.png`.
 
 ## Targets
 
@@ -48,7 +60,8 @@ database, unless a row says otherwise.
 | Power | none stated | 65.7 mW at TT | r12 | 1f8655d |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | r12 | 1f8655d |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (tests/formal) | r12 | 1f8655d |
-| ECO size | at most 3% of instances added or resized | ECO stage on the r12 database: 460 added, 0 resized, 174 removed (0.84% of 55,009); routing and sign-off in progress | r12 | 635bb22 |
+| ECO size | at most 3% of instances added or resized | 460 added, 0 resized, 174 removed: 0.84% of 55,009 (sign-off goal `eco_changed_pct`) | r12 ECO | 635bb22 |
+| ECO sign-off | the original's targets | SIGNOFF FAIL: setup -616.7 ps at SS (308 endpoints, TNS -20.18 ns), hold -7.6 ps at FF and -1.4 ps at SS, 12 slew pins over 320 ps; frozen, goals, routing, DRC, LVS, IR (2.09%) and the function checks pass | r12 ECO | 635bb22 |
 
 The SRAM timing rests on the macro's typical-only view with a 10% derate,
 so every path through an SRAM is an estimate.
@@ -144,12 +157,22 @@ Closed:
   5-cycle lookup latency.
 - Integration notes in `doc/integration.rst`, pin order in
   `doc/pin_order.csv`.
+- Hand-off views: `make views` and `make views-eco` built all nine views
+  of each database in run r12 and read the LEF and both Liberty models
+  back.
+- The ECO's own checks on its database: the layout checker, the clock
+  report (port registers 40.3 ps from the mean), the scan shift
+  simulation through all 32 chains and the four-state reset simulation of
+  the patched RTL and netlist pass (run r12).
 
 Open:
 
-- The ECO on the r12 database: its route, sign-off (`make signoff-eco`)
-  and views (`make views-eco`), and with them release 1.0.
-- The ECO round routes every net again from the kept guides. The
+- The ECO's sign-off (SIGNOFF FAIL in r12: setup, hold, slew), and with it
+  release 1.0. The ECO stage's new route phase (setup, slew and hold repair
+  on placement and global-route parasitics before any wire) is written and
+  was run as far as global routing (runs/r12); its detailed route and
+  sign-off are the next run.
+- Detailed routing after routing redoes every net from the guides. The
   incremental detailed route, which keeps the unchanged wires, read about
   1,200 violations on them in a fresh session and stopped on DRT-1231; the
   cause was not found (runs/r12).
