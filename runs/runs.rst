@@ -131,6 +131,17 @@ detailed routing, which the runs from r07 on reached.
      - +1.1 (sign-off, FF)
      - 0
      - 0 router markers, DRC and LVS pass
+   * - :doc:`r12_release`, ECO
+     - 635bb22 to f4cc8e8
+     - two-entry allocation ECO on the r12 database, routed again from the guides, whole sign-off: SIGNOFF FAIL (setup, hold, slew)
+     - 8
+     - 55,295 placed (460 added, 174 removed)
+     - not recorded
+     - -616.7 (sign-off)
+     - -20,180 (sign-off)
+     - -7.6 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
 
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
