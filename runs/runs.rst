@@ -136,7 +136,7 @@ detailed routing, which the runs from r07 on reached.
      - two-entry allocation ECO on the r12 database, routed again from the guides, whole sign-off: SIGNOFF FAIL (setup, hold, slew)
      - 8
      - 55,295 placed (460 added, 174 removed)
-     - not recorded
+     - 8,020.2 (sign-off)
      - -616.7 (sign-off)
      - -20,180 (sign-off)
      - -7.6 (sign-off, FF)
