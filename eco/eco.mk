@@ -18,8 +18,12 @@ ECO_LIMIT        := 3
 ECO_BASE_DB      ?= $(SIGNOFF_DIR)/tage.odb
 ECO_BASE_SPEF    ?= $(PD)/6_final.spef
 ECO_BASE_NETLIST ?= $(NETLIST)
-# The ECO route runs alone, with the thread count of the layout stages.
-ECO_THREADS      ?= 8
+# The ECO route runs alone on the machine, so it takes 12 threads (8 in
+# r12's first ECO, whose detailed route took 89 min at 27.6 GB).
+ECO_THREADS      ?= 12
+# ECO_STOP=grt ends the route phase after its global route and repair,
+# with no database written, to judge a change there.
+ECO_STOP         ?=
 
 .PHONY: eco-synth eco eco-final eco-except eco-except-bad eco-verify eco-rehearsal
 
@@ -50,12 +54,13 @@ eco: eco-synth
 	@$(STAGE) eco $(ECO_STAMPS)/eco $(ECO_DB) "$(TOOLS_KEY) THREADS=$(ECO_THREADS)" \
 	    $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_CONES) constraints/func.sdc $(COMMON_TCL) \
 	    eco/eco_stage.tcl $(SCRIPTS)/eco_round.tcl $(SCRIPTS)/hold.tcl -- \
-	    bash -c 'rm -f $(ECO_DB) && $(OR_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_DB) SPEF=$(ECO_BASE_SPEF) \
-	        CONES=$(ECO_CONES) SDC=constraints/func.sdc REPORT=$(ECO_PD)/tage_eco.rpt LOG=$(ECO_PD)/tage_eco.log \
+	    bash -c 'rm -f $(ECO_DB) && for phase in edit route; do \
+	        $(OR_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_DB) SPEF=$(ECO_BASE_SPEF) PHASE=$$phase ECO_STOP=$(ECO_STOP) \
+	        CONES=$(ECO_CONES) SDC=constraints/func.sdc REPORT=$(ECO_PD)/tage_eco.rpt LOG=$(ECO_PD)/tage_eco_$$phase.log \
 	        TIMING=$(ECO_PD)/tage_eco_timing.rpt THREADS=$(ECO_THREADS) \
-	        $(TIMED) -o $(ECO_PD)/tage_eco.time \
-	        $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/eco_stage.tcl > $(ECO_PD)/tage_eco.log 2>&1 \
-	        || { tail -40 $(ECO_PD)/tage_eco.log; echo "failed: see $(ECO_PD)/tage_eco.log"; exit 1; }'
+	        $(TIMED) -o $(ECO_PD)/tage_eco_$$phase.time \
+	        $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/eco_stage.tcl > $(ECO_PD)/tage_eco_$$phase.log 2>&1 \
+	        || { tail -40 $(ECO_PD)/tage_eco_$$phase.log; echo "failed: see $(ECO_PD)/tage_eco_$$phase.log"; exit 1; }; done'
 	@cat $(ECO_PD)/tage_eco.rpt
 
 # Final views of the ECO, then its size and the frozen layout checked

@@ -13,11 +13,255 @@ set cones_file [::flow::env CONES]
 set report [::flow::env REPORT]
 set timing [::flow::env TIMING]
 set work [file rootname $out_db]
+set phase [::flow::env PHASE]
+set stop [::flow::env ECO_STOP ""]
 set start_time [clock seconds]
+if {$phase ni {edit route}} { ::flow::fail "PHASE must be edit or route, not '$phase'" }
+
+# Connects the supply pins of do-not-touch cells
+# global_connect passes over do-not-touch cells, which left the input-port
+# buffers with their supply pins on no net.
+proc connect_supply_pins {block} {
+    set supply [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} && ![dict exists $supply [$net getSigType]]} {
+            dict set supply [$net getSigType] $net
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                $iterm connect [dict get $supply $type]
+                incr count
+            }
+        }
+        $inst setDoNotTouch 1
+    }
+    return $count
+}
+# Route phase: repair, place and route the edited block
+# The edit phase copied the cones in with no parasitics on their nets, and
+# read +356 ps of setup at the patched registers where sign-off then read
+# -616.6 ps on the routed ECO of r12: 16 gates deep, with slews up to
+# 310 ps. This phase times the edited block on placement and then on
+# global-route parasitics and repairs setup, slew and hold on both, as the
+# route stage does, before any wire is laid. Every old wire is destroyed
+# first: the incremental detailed route on the kept wires never cleared
+# about 1,200 violations (runs/r12), and the resizer crashed on a routed
+# database in a grid callback (runs/r09, r12).
+if {$phase eq "route"} {
+    ::flow::load_db $work.edit.odb
+    set_thread_count [::flow::env THREADS 8]
+    ::flow::apply_dont_use
+    ::set_dont_use *_ASAP7_75t_SL
+    set block [::flow::block]
+    set fh [open $work.snapshot]
+    set snapshot [string trim [read $fh]]
+    close $fh
+    set fh [open $work.edit_figures]
+    set fig [string trim [read $fh]]
+    close $fh
+    lassign $snapshot placed wiring
+
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    dict set fig eco_nets_wires_destroyed $cleared
+    set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
+        -clock $::cfg::min_clock_layer-$::cfg::max_signal_layer
+    foreach {layer adjustment} $::cfg::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    proc route_timing {prefix} {
+        upvar #0 fig fig
+        set slow [sta::find_scene slow]
+        set fast [sta::find_scene fast]
+        dict set fig ${prefix}_setup_wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+        dict set fig ${prefix}_setup_tns_slow_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+        dict set fig ${prefix}_hold_wns_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+        puts [format "eco: %-14s setup %s ps (TNS %s), hold at FF %s ps" $prefix \
+            [dict get $fig ${prefix}_setup_wns_slow_ps] [dict get $fig ${prefix}_setup_tns_slow_ps] \
+            [dict get $fig ${prefix}_hold_wns_fast_ps]]
+    }
+    # Places new and resized cells with every unchanged cell locked; a new
+    # cell keeps a free site on each side
+    proc legalize {} {
+        upvar #0 placed placed
+        set block [::flow::block]
+        set locked {}
+        set padded {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $placed $name]} {
+                if {[::flow::is_logic_cell $inst]} {
+                    set cell [sta::find_instance [::flow::plain_name $inst]]
+                    if {$cell eq "NULL" || $cell eq ""} { ::flow::fail "the timer does not know $name" }
+                    lappend padded $cell
+                }
+                continue
+            }
+            if {[lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} continue
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
+        detailed_placement
+        if {[llength $padded]} { set_placement_padding -instances $padded -left 0 -right 0 }
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+    }
+    proc route_globally {args} {
+        if {[catch {global_route {*}$args} message]} {
+            ::flow::fail "global route left overflow ($message)"
+        }
+    }
+    set setup_margin [::flow::env SETUP_MARGIN 10]
+    set hold_margin [::flow::env HOLD_MARGIN 3]
+
+    # Placement parasitics: slew, load and setup
+    legalize
+    estimate_parasitics -placement
+    ::flow::read_constraints $sdc
+    route_timing placed
+    ::flow::repair_design_free
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+    legalize
+    estimate_parasitics -placement
+    route_timing placement_repaired
+
+    # Global route, then setup, slew and hold on its parasitics
+    pin_access
+    route_globally -congestion_report_file $work.congestion.rpt
+    estimate_parasitics -global_routing
+    ::flow::read_constraints $sdc
+    route_timing grt
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+    ::flow::repair_design_free
+    route_globally -start_incremental
+    legalize
+    route_globally -end_incremental -congestion_report_file $work.congestion_setup.rpt
+    estimate_parasitics -global_routing
+    ::flow::read_constraints $sdc
+    ::flow::free_hold_cells
+    set ::hold::estimate ""
+    route_globally -start_incremental
+    lassign [::hold::repair $hold_margin] added left
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+    lassign [::hold::repair $hold_margin] shift_added shift_left
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    dict set fig eco_hold_left [expr {$left + $shift_left}]
+    legalize
+    route_globally -end_incremental -congestion_report_file $work.congestion_hold.rpt
+    estimate_parasitics -global_routing
+    ::flow::read_constraints $sdc
+    route_timing grt_repaired
+
+    # Count the changes against the original
+    # Every start cell that is gone or stands elsewhere is listed for the
+    # sign-off's frozen placement (eco/frozen_except.py).
+    set added 0
+    set resized 0
+    set current [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set current $name 1
+        if {![dict exists $placed $name]} {
+            if {[::flow::is_logic_cell $inst]} { incr added }
+            continue
+        }
+        if {[lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} { incr resized }
+    }
+    set changed_names {}
+    set removed 0
+    set moved 0
+    dict for {name record} $placed {
+        lassign $record location master
+        if {[string match FILLER* $master]} continue
+        if {![dict exists $current $name]} {
+            incr removed
+            lappend changed_names [string map {\\ ""} $name]
+        } elseif {[[$block findInst $name] getLocation] ne $location} {
+            incr moved
+            lappend changed_names [string map {\\ ""} $name]
+        }
+    }
+    set fh [open $work.removed.txt w]
+    foreach name [lsort $changed_names] { puts $fh $name }
+    close $fh
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $wiring $name] || [dict get $wiring $name] ne [::eco::net_pins $net]} { incr rerouted }
+    }
+    dict set fig eco_cells_added $added
+    dict set fig eco_cells_resized $resized
+    dict set fig eco_cells_removed $removed
+    dict set fig eco_cells_moved $moved
+    dict set fig eco_nets_changed $rerouted
+    puts "eco: $added cells added, $resized resized, $removed removed, $moved moved, $rerouted nets changed"
+    if {$stop eq "grt"} {
+        ::flow::write_report $report $fig
+        dict for {key value} $fig { puts [format "eco: %-28s %s" $key $value] }
+        puts "eco: stopped after global route (ECO_STOP=grt)"
+        exit
+    }
+
+    # Route in detail
+    # On DRT-1231 the wires of every net on the named pins' cells are
+    # destroyed and the router runs again, up to two more times.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $work.drc.rpt -verbose 1} message]} break
+        if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![info exists ::env(LOG)]} {
+            ::flow::fail "detailed route stopped: $message"
+        }
+        set fh [open $::env(LOG)]
+        set text [read $fh]
+        close $fh
+        set cells [dict create]
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
+        }
+        foreach name [dict keys $cells] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { ::flow::fail "DRT-1231 names $name, which is not in the block" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: DRT-1231 on [dict size $cells] cells, route attempt [expr {$attempt + 1}]"
+    }
+    set markers [::flow::router_markers $work.drc.rpt]
+    dict set fig eco_drc_markers $markers
+    if {$markers > 0} {
+        ::flow::fail "$markers router markers left after the ECO route, see $work.drc.rpt"
+    }
+    ::flow::fill_rows
+    global_connect
+    dict set fig supply_pins_connected [connect_supply_pins $block]
+    write_db $out_db
+    dict set fig eco_seconds [expr {[clock seconds] - $start_time}]
+    ::flow::write_report $report $fig
+    dict for {key value} $fig { puts [format "eco: %-28s %s" $key $value] }
+    exit
+}
 
 ::flow::load_db $in_db
 # The stage's own thread count (eco/eco.mk sets it)
-set_thread_count [::flow::env THREADS 8]
+set_thread_count [::flow::env THREADS 12]
 ::flow::apply_dont_use
 set block [::flow::block]
 set db [ord::get_db]
@@ -71,7 +315,7 @@ dict for {name flag} $wanted {
 
 # Record the database before the edits
 set snapshot [::eco::snapshot]
-::eco::open_route
+remove_fillers
 
 # Create nets and cells under the eco_ prefix
 # Instances and nets share one Verilog namespace, so their names differ.
@@ -282,80 +526,15 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Repair slew, load and hold on the edited block
-# Super-low-Vt cells stay out, as in the repair stage, to keep their share
-# under the limit.
-::set_dont_use *_ASAP7_75t_SL
-set before [llength [$block getInsts]]
-::flow::repair_design_free
-dict set fig eco_design_cells [expr {[llength [$block getInsts]] - $before}]
-set before [llength [$block getInsts]]
-::flow::free_hold_cells
-# The same margin as the repair stage's, which left every endpoint of the
-# original at 3 ps or more on its extraction
-set hold_margin [::flow::env HOLD_MARGIN 3]
-set ::hold::estimate ""
-lassign [::hold::repair $hold_margin] added left
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
-lassign [::hold::repair $hold_margin] added shift_left
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-dict set fig eco_hold_cells [expr {[llength [$block getInsts]] - $before}]
-dict set fig eco_hold_left [expr {$left + $shift_left}]
-
-# Check setup at the patched registers
-set worst ""
-foreach record $registers {
-    set inst [dict get $found [dict get $record instance]]
-    set pin [sta::find_pin "[::flow::plain_name $inst]/[dict get $record pin]"]
-    set slack [get_property $pin slack_max]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-}
-dict set fig eco_registers_setup_ps [format %.1f $worst]
-record_timing repaired
-puts [format "eco: setup at the patched registers %.1f ps, whole block %s ps" \
-    $worst [dict get $fig repaired_setup_wns_slow_ps]]
-report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing
-report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -violators >> $timing
-if {$worst < 0} {
-    ::flow::fail "setup at the patched registers is $worst ps after repair, see $timing"
-}
-
-# Place, route and fill
-set fig [dict merge $fig [::eco::close_route $snapshot $work]]
-record_timing routed
-
-# Connects the supply pins of do-not-touch cells
-# global_connect passes over do-not-touch cells, which left the input-port
-# buffers with their supply pins on no net.
-proc connect_supply_pins {block} {
-    set supply [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} && ![dict exists $supply [$net getSigType]]} {
-            dict set supply [$net getSigType] $net
-        }
-    }
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![$inst isDoNotTouch]} continue
-        $inst setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            set type [[$iterm getMTerm] getSigType]
-            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-                $iterm connect [dict get $supply $type]
-                incr count
-            }
-        }
-        $inst setDoNotTouch 1
-    }
-    return $count
-}
-global_connect
-dict set fig supply_pins_connected [connect_supply_pins $block]
-
-write_db $out_db
-dict set fig eco_seconds [expr {[clock seconds] - $start_time}]
-::flow::write_report $report $fig
-dict for {key value} $fig { puts [format "eco: %-28s %s" $key $value] }
+# Hand the edited block to the route phase
+# The resizer and the estimator stop with EST-0104 on cells that odb adds
+# in the same session (runs/r09), so repair and routing run in a session of
+# their own on this database, with the snapshot of the original.
+set fh [open $work.snapshot w]
+puts $fh $snapshot
+close $fh
+set fh [open $work.edit_figures w]
+puts $fh $fig
+close $fh
+write_db $work.edit.odb
+puts "eco: edit phase done, [llength $new_cells] new cells placed at their centroids"
