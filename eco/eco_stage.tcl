@@ -14,7 +14,7 @@ set report [::flow::env REPORT]
 set timing [::flow::env TIMING]
 set work [file rootname $out_db]
 set phase [::flow::env PHASE]
-set stop [::flow::env ECO_STOP ""]
+set stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
 set start_time [clock seconds]
 if {$phase ni {edit route}} { ::flow::fail "PHASE must be edit or route, not '$phase'" }
 
@@ -55,7 +55,7 @@ proc connect_supply_pins {block} {
 # database in a grid callback (runs/r09, r12).
 if {$phase eq "route"} {
     ::flow::load_db $work.edit.odb
-    set_thread_count [::flow::env THREADS 8]
+    set_thread_count [::flow::env THREADS 12]
     ::flow::apply_dont_use
     ::set_dont_use *_ASAP7_75t_SL
     set block [::flow::block]
