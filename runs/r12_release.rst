@@ -316,3 +316,33 @@ SLVT) reached +1.8 ps with 22 cells added and 84 resized:
 The same call on the routed database, with its wires kept, crashed in the
 global router's callback (``GRouteDbCbk::instItermsDirty`` from
 ``swapMaster``), as the resizer did on a routed database in r09.
+
+Second ECO attempt: repair before routing (d7227aa, 0404350)
+------------------------------------------------------------
+
+The ECO stage now runs in two sessions. The edit phase copies and sweeps
+the cones and places the new cells at their centroids, as before, and
+writes the edited database with a snapshot of the original. The route
+phase loads it, destroys every wire, and repairs it as the route stage
+repairs a block: slew, load and setup (``repair_timing -setup_margin 10``,
+no SLVT) on placement parasitics, then a full global route, setup, slew
+and hold on its parasitics, with new and resized cells legalised with
+every unchanged cell locked after each step. It then routes the block in
+detail. Run up to the global route in a scratch clone
+(``make eco ECO_STOP=grt``, 7.5 minutes, 3.7 GB):
+
+.. code-block:: text
+
+   eco: placed         setup -350.4 ps (TNS -11323.6), hold at FF -6.1 ps
+   [INFO RSZ-0051] Resized 120 instances: 69 up, 0 up match, 0 down, 51 VT
+   eco: placement_repaired setup 1.4 ps (TNS 0.0), hold at FF -6.3 ps
+   eco: grt            setup -30.4 ps (TNS -206.6), hold at FF -5.7 ps
+   hold: round 1, worst -5.7 ps, 10 cells added, 0 endpoints held back by setup
+   eco: grt_repaired   setup 4.8 ps (TNS 0.0), hold at FF 3.0 ps
+   eco: 460 cells added, 32 resized, 174 removed, 15 moved, 669 nets changed
+
+The share is (460 + 32) / 55,009 = 0.89%. Fifteen resized start cells
+moved in legalisation; the route phase lists them with the swept cells in
+``tage_eco.removed.txt``, so that the frozen placement's ``except`` names
+them too. At global route the original read +5.1 ps of setup and +5.0 ps
+of hold in r11, and +4.0 ps and +1.1 ps extracted.
