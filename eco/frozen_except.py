@@ -2,9 +2,10 @@
 """Writes the ECO's removed cells into the [frozen] table of its sign-off
 configuration.
 
-The ECO stage sweeps the gates that the patched cones leave without loads
-and lists them in build/eco/pd/tage_eco.removed.txt. Sign-off's frozen
-placement check counts each as a removed start cell, so each is listed under
+The ECO stage lists in build/eco/pd/tage_eco.removed.txt every start cell
+that is gone (the gates that the patched cones leave without loads, swept)
+or stands elsewhere (a resized cell moved by legalisation). Sign-off's
+frozen placement check counts each as a change, so each is listed under
 `except`. This script replaces the `except = [...]` line of the [frozen]
 table with that list, and fails if the table or the line is missing or if
 the list is empty.

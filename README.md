@@ -87,8 +87,8 @@ replaces or repeats a check of `signoff`.
 | `make signoff` | `make signoff-original` (the sign-off command on the final layout, then the layout checker, the clock report, the scan shift simulation and the four-state reset simulation), then `make signoff-eco` (the same on the ECO database, in the patched copy) |
 | `make scan-sim`, `make xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on its case |
 | `make eco-bench` | the ECO's patches applied to a copy, and the sign-off command's bench, coverage and mutants run on it (also in `make ci`) |
-| `make eco-synth`, `make eco`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database, the new cells placed with every other cell locked, an incremental global route, every net routed in detail from the kept guides, and the result streamed; `eco-final` also checks the 3% bound and that the ECO's sign-off configuration lists the swept cells |
-| `make eco-except`, `make eco-except-bad` | writes the swept cells into `signoff/tage_eco.toml` (`eco/frozen_except.py`); shows that check failing on a stale list (in `make ci`) |
+| `make eco-synth`, `make eco`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database, then, in a second session, every wire destroyed, setup, slew and hold repaired on placement and global-route parasitics with every unchanged cell locked, the block routed in detail, and the result streamed; `eco-final` also checks the 3% bound and that the ECO's sign-off configuration lists the removed and moved start cells |
+| `make eco-except`, `make eco-except-bad` | writes the removed and moved start cells into `signoff/tage_eco.toml` (`eco/frozen_except.py`); shows that check failing on a stale list (in `make ci`) |
 | `make views`, `make views-eco` | hand-off views of the original and the ECO database: GDS, abstract LEF, Liberty at the slow and the fast corner, netlist, SPEF, SDC for each mode (built, never committed) |
 | `make formal` | the proof that the surviving mutant is equivalent |
 | `make pin-order` | regenerates `doc/pin_order.csv` from the final database |
