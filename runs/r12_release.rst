@@ -346,3 +346,43 @@ moved in legalisation; the route phase lists them with the swept cells in
 ``tage_eco.removed.txt``, so that the frozen placement's ``except`` names
 them too. At global route the original read +5.1 ps of setup and +5.0 ps
 of hold in r11, and +4.0 ps and +1.1 ps extracted.
+
+The whole stage then ran in the clean clone (``make eco-final`` at
+0404350, 12 threads). It read the same figures up to the global route as
+the scratch run, and wrote the 174 swept and 15 moved start cells, which
+``eco/frozen_except.py`` put into ``signoff/tage_eco.toml`` (f5e6de7). The
+detailed route, from the guides with every wire destroyed:
+
+=========  ==============  ============
+Iteration  Violations      Elapsed
+=========  ==============  ============
+0          22,795          14 min 6 s
+1          4,077           19 min 5 s
+2          3,271           15 min 17 s
+3          142             9 min 30 s
+4          30              1 min 52 s
+5          24              1 min 11 s
+6 and 7    21, 21          15 s each
+=========  ==============  ============
+
+With 12 threads the passes took about two thirds of their time at 8
+(27.6 GB at 8, 28.1 GB peak here). From the sixth pass on the router
+held 21 violations, all on M1, where no wire runs, and M2:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21.
+   Viol/Layer          M1     M2
+   Corner Spacing       1      0
+   Metal Spacing        8      5
+   Short                6      1
+
+The first ECO's route, with the same cones but no setup repair, ended at
+0. The difference lies in the 32 resized and 15 moved start cells and the
+repair's new buffers, which sit closer to their neighbours' pins; the
+markers were not yet written, so the cells involved were not read. The
+run was still in the router's later passes when this record was written,
+and it was stopped so that the session could land: the second ECO has no
+final database and no sign-off. The next run should read the router's
+markers, and if they lie at cells that the repair resized in place, give
+resized cells the same free site as new ones.
