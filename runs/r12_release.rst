@@ -378,9 +378,10 @@ held 21 violations, all on M1, where no wire runs, and M2:
    Short                6      1
 
 The first ECO's route, with the same cones but no setup repair, ended at
-0. The difference lies in the 32 resized and 15 moved start cells and the
-repair's new buffers, which sit closer to their neighbours' pins; the
-markers were not yet written, so the cells involved were not read. The
+0. What differs are the 32 resized and 15 moved start cells, which get no
+free site beside them, and the repair's new buffers. Which cells the 21
+violations touch was not read: the router writes its markers only at the
+end. The
 run was still in the router's later passes when this record was written,
 and it was stopped so that the session could land: the second ECO has no
 final database and no sign-off. The next run should read the router's
