@@ -19,19 +19,23 @@ on three scan_in paths, is closed by threshold-voltage swaps on the
 routed database, which need no new cell and no new wire.
 
 The two-entry allocation ECO is **not signed off**, and release 1.0 is
-**not declared**. Applied to the r12 database by `make eco-final`, it
-keeps the outline, pins, pin order, macros and the place of every
-unchanged cell, and adds 460 instances (0.84%, bound 3%), but sign-off
-gives SIGNOFF FAIL: setup -616.7 ps at SS on 308 endpoints, hold -7.6 ps
-at FF and -1.4 ps at SS, and 12 pins over the slew limit, all on or near
-the copied allocation cones. The ECO stage copied the patched synthesis'
-gates without setup repair and timed them with no wire; it now repairs
-on placement and global-route parasitics in a session of its own
-(runs/r12), which has not yet been run through detailed routing.
+**not declared**. Its first application to the r12 database (`make
+eco-final` at 635bb22) kept the outline, pins, pin order, macros and the
+place of every unchanged cell, and added 460 instances (0.84%, bound 3%),
+but sign-off gave SIGNOFF FAIL: setup -616.7 ps at SS on 308 endpoints,
+hold -7.6 ps at FF and -1.4 ps at SS, and 12 pins over the slew limit, all
+on or near the copied allocation cones. The ECO stage had copied the
+patched synthesis' gates without setup repair and timed them with no
+wire. It now repairs setup, slew and hold on placement and global-route
+parasitics in a session of its own: at global route the second attempt
+read +4.8 ps of setup and +3.0 ps of hold at FF with 460 instances added
+and 32 resized (0.89%). Its detailed route held 21 violations on M1 and
+M2 after seven passes and was stopped when this session landed, so it has
+no sign-off (runs/r12).
 
 ![Routed layout, run r12](runs/routed_r12.png)
 
-The ECO database of r12 (not signed off) is pictured in
+The first ECO database of r12 (not signed off) is pictured in
 `runs/routed_r12_eco.png`.
 
 ## Targets
@@ -60,8 +64,8 @@ database, unless a row says otherwise.
 | Power | none stated | 65.7 mW at TT | r12 | 1f8655d |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | r12 | 1f8655d |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (tests/formal) | r12 | 1f8655d |
-| ECO size | at most 3% of instances added or resized | 460 added, 0 resized, 174 removed: 0.84% of 55,009 (sign-off goal `eco_changed_pct`) | r12 ECO | 635bb22 |
-| ECO sign-off | the original's targets | SIGNOFF FAIL: setup -616.7 ps at SS (308 endpoints, TNS -20.18 ns), hold -7.6 ps at FF and -1.4 ps at SS, 12 slew pins over 320 ps; frozen, goals, routing, DRC, LVS, IR (2.09%) and the function checks pass | r12 ECO | 635bb22 |
+| ECO size | at most 3% of instances added or resized | first ECO: 460 added, 0 resized, 174 removed, 0.84% of 55,009 (sign-off goal `eco_changed_pct`); second: 460 added, 32 resized, 0.89% (stage report, not signed off) | r12 ECO | 635bb22, 0404350 |
+| ECO sign-off | the original's targets | first ECO: SIGNOFF FAIL, setup -616.7 ps at SS (308 endpoints, TNS -20.18 ns), hold -7.6 ps at FF and -1.4 ps at SS, 12 slew pins over 320 ps; frozen, goals, routing, DRC, LVS, IR (2.09%) and the function checks pass. Second: no sign-off (route stopped at 21 violations) | r12 ECO | 635bb22, 0404350 |
 
 The SRAM timing rests on the macro's typical-only view with a 10% derate,
 so every path through an SRAM is an estimate.
@@ -157,21 +161,21 @@ Closed:
   5-cycle lookup latency.
 - Integration notes in `doc/integration.rst`, pin order in
   `doc/pin_order.csv`.
-- Hand-off views: `make views` and `make views-eco` built all nine views
-  of each database in run r12 and read the LEF and both Liberty models
-  back.
-- The ECO's own checks on its database: the layout checker, the clock
+- Hand-off views: `make views` built all nine views of the original and
+  `make views-eco` those of the first ECO database in run r12, and both
+  read the LEF and both Liberty models back.
+- The first ECO database's own checks: the layout checker, the clock
   report (port registers 40.3 ps from the mean), the scan shift
   simulation through all 32 chains and the four-state reset simulation of
   the patched RTL and netlist pass (run r12).
 
 Open:
 
-- The ECO's sign-off (SIGNOFF FAIL in r12: setup, hold, slew), and with it
-  release 1.0. The ECO stage's new route phase (setup, slew and hold repair
-  on placement and global-route parasitics before any wire) is written and
-  was run as far as global routing (runs/r12); its detailed route and
-  sign-off are the next run.
+- The ECO's sign-off, and with it release 1.0. The first ECO gave SIGNOFF
+  FAIL (setup, hold, slew). The second, with the new route phase, met
+  setup and hold at global route, but its detailed route held 21
+  violations on M1 and M2 and was stopped at landing (runs/r12). Its
+  views (`make views-eco`) were built only for the first ECO.
 - Detailed routing after routing redoes every net from the guides. The
   incremental detailed route, which keeps the unchanged wires, read about
   1,200 violations on them in a fresh session and stopped on DRT-1231; the
