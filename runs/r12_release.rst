@@ -382,8 +382,8 @@ The first ECO's route, with the same cones but no setup repair, ended at
 free site beside them, and the repair's new buffers. Which cells the 21
 violations touch was not read: the router writes its markers only at the
 end. The
-run was still in the router's later passes when this record was written,
-and it was stopped so that the session could land: the second ECO has no
-final database and no sign-off. The next run should read the router's
+run was still in the router's later passes (21 violations, ninth pass)
+when it was stopped before its end: the second ECO has no final database
+and no sign-off. The next run should read the router's
 markers, and if they lie at cells that the repair resized in place, give
 resized cells the same free site as new ones.

@@ -30,7 +30,7 @@ wire. It now repairs setup, slew and hold on placement and global-route
 parasitics in a session of its own: at global route the second attempt
 read +4.8 ps of setup and +3.0 ps of hold at FF with 460 instances added
 and 32 resized (0.89%). Its detailed route held 21 violations on M1 and
-M2 after seven passes and was stopped when this session landed, so it has
+M2 after seven passes and was stopped before it ended, so it has
 no sign-off (runs/r12).
 
 ![Routed layout, run r12](runs/routed_r12.png)
