@@ -25,14 +25,15 @@ cells again, and took hold endpoints under 3 ps in place of 5 ps:
    [ERROR DRT-1231] Pin g_table\[2\].u_tile.u_buffer.entry_valid\[2\]$_SDFF_PN0_/SI does not have access point
 
 The third pass stopped on the same pin as both attempts of r11, although
-no new cell stood beside that flop. So the new cell against it, which r11
-named as the cause, was not the cause. The second pass had left 370
+no new cell could abut that flop (each kept a free site on either side).
+So the new cell against it, which r11 named as the cause, was not the
+cause. The second pass had left 370
 spacing violations on M1, where no wire runs, and 824 on M2, and the ECO
 trial on r10 had shown the same kind (324 and 734 after its second pass).
-The router's rip-up passes do not clear them, so they lie on the kept
-wires and the cells, not on the 111 changed nets. Their markers were not
-written, because the run stopped before the router's report, and their
-cause was not found. The route was stopped after the retry began.
+The router's rip-up passes did not clear them, which points to the kept
+wires and the cells rather than the 111 changed nets; this was not
+confirmed. Their markers were not written, because the run stopped before
+the router's report, and their cause was not found. The route was stopped after the retry began.
 
 Two changes followed:
 
