@@ -142,6 +142,17 @@ detailed routing, which the runs from r07 on reached.
      - -7.6 (sign-off, FF)
      - 0
      - 0 router markers, DRC and LVS pass
+   * - :doc:`r12_release`, second ECO
+     - 0404350 to f5e6de7
+     - ECO with setup, slew and hold repair before routing; met setup and hold at global route; detailed route held 21 violations and was stopped before its end, no sign-off
+     - 8
+     - 460 added, 32 resized (stage report)
+     - not reached
+     - +4.8 (global route)
+     - 0 (global route)
+     - +3.0 (global route, FF)
+     - 0
+     - 21 router violations (M1, M2) when stopped
 
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
