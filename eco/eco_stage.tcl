@@ -118,6 +118,8 @@ if {$phase eq "route"} {
         detailed_placement
         if {[llength $padded]} { set_placement_padding -instances $padded -left 0 -right 0 }
         foreach inst $locked { $inst setPlacementStatus PLACED }
+        # Stops on any cell off the site grid or overlapping another
+        check_placement -verbose
     }
     proc route_globally {args} {
         if {[catch {global_route {*}$args} message]} {
@@ -153,6 +155,17 @@ if {$phase eq "route"} {
     ::flow::read_constraints $sdc
     ::flow::free_hold_cells
     set ::hold::estimate ""
+    # New delay cells take names that the original never used
+    # ::hold::insert takes the first free hold_delay_N, and the sweep frees
+    # some of the original's. In the second attempt eight new delay cells
+    # took swept names of the same master, passed for unchanged cells, were
+    # locked, and were never legalized: off the site grid, they left the
+    # M1 and M2 markers that the detailed route could not clear.
+    foreach name [dict keys $placed] {
+        if {[regexp {^hold_delay_([0-9]+)$} $name -> serial] && $serial > $::hold::count} {
+            set ::hold::count $serial
+        }
+    }
     route_globally -start_incremental
     lassign [::hold::repair $hold_margin] added left
     set_case_analysis 1 [get_ports scan_en]
@@ -192,6 +205,11 @@ if {$phase eq "route"} {
             incr removed
             lappend changed_names [string map {\\ ""} $name]
         } elseif {[[$block findInst $name] getLocation] ne $location} {
+            # Only a resized cell is free to move; one of its old master
+            # that stands elsewhere is a new cell under a reused name.
+            if {[[[$block findInst $name] getMaster] getName] eq $master} {
+                ::flow::fail "$name has its old master but moved: a new cell under an old name"
+            }
             incr moved
             lappend changed_names [string map {\\ ""} $name]
         }
