@@ -25,7 +25,7 @@ ECO_THREADS      ?= 12
 # with no database written, to judge a change there.
 ECO_STOP         ?=
 
-.PHONY: eco-synth eco eco-final eco-except eco-except-bad eco-verify eco-rehearsal
+.PHONY: eco-synth eco eco-repair eco-final eco-except eco-except-bad eco-verify eco-rehearsal
 
 # Synthesize a patched copy of the committed tree
 eco-synth:
@@ -63,13 +63,34 @@ eco: eco-synth
 	        || { tail -40 $(ECO_PD)/tage_eco_$$phase.log; echo "failed: see $(ECO_PD)/tage_eco_$$phase.log"; exit 1; }; done'
 	@cat $(ECO_PD)/tage_eco.rpt
 
+# Repair the routed ECO by threshold-voltage swaps
+# This is the route stage's repair script, run twice. On the third ECO the
+# first pass left -4.2 ps at SS on a path that its own hold swaps on two
+# clock buffers had moved, and the second pass closed it.
+ECO_REPAIR_DB    := $(ECO_PD)/tage_eco_repair.odb
+eco-repair: eco
+	@$(STAGE) eco-repair $(ECO_STAMPS)/eco-repair $(ECO_REPAIR_DB) "$(TOOLS_KEY)" \
+	    $(ECO_DB) constraints/func.sdc $(COMMON_TCL) $(SCRIPTS)/route_repair.tcl \
+	    $(SCRIPTS)/hold.tcl $(SCRIPTS)/eco_round.tcl -- \
+	    bash -c 'rm -f $(ECO_REPAIR_DB) && in=$(ECO_DB) && for pass in 1 2; do \
+	        out=$(ECO_PD)/tage_eco_repair$$pass.odb; [[ $$pass == 2 ]] && out=$(ECO_REPAIR_DB); \
+	        for phase in analyse apply; do \
+	            log=$(ECO_PD)/tage_eco_repair$${pass}_$$phase.log; \
+	            $(OR_ENV) IN_DB=$$in OUT_DB=$$out REPORT=$(ECO_PD)/tage_eco_repair$$pass.rpt \
+	                SDC=constraints/func.sdc SWAPS=$(ECO_PD)/tage_eco_repair$$pass.swaps PHASE=$$phase LOG=$$log \
+	                $(TIMED) -o $(ECO_PD)/tage_eco_repair$${pass}_$$phase.time \
+	                $(OR_RUN) $(SCRIPTS)/route_repair.tcl > $$log 2>&1 \
+	                || { tail -40 $$log; echo "failed: see $$log"; exit 1; }; \
+	        done; in=$$out; done'
+	@for pass in 1 2; do echo "eco-repair: pass $$pass"; cat $(ECO_PD)/tage_eco_repair$$pass.rpt; done
+
 # Final views of the ECO, then its size and the frozen layout checked
 # against the original database
-eco-final: eco
+eco-final: eco-repair
 	@mkdir -p $(ECO_FINAL)
 	@$(STAGE) eco-final $(ECO_STAMPS)/eco-final $(ECO_GDS) "$(TOOLS_KEY) $(shell klayout -v 2>/dev/null)" \
-	    $(ECO_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
-	    bash -c '$(OR_ENV) IN_DB=$(ECO_DB) OUT_DB=$(ECO_FINAL)/tage_eco.odb REPORT=$(ECO_FINAL)/tage_eco.rpt \
+	    $(ECO_REPAIR_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
+	    bash -c '$(OR_ENV) IN_DB=$(ECO_REPAIR_DB) OUT_DB=$(ECO_FINAL)/tage_eco.odb REPORT=$(ECO_FINAL)/tage_eco.rpt \
 	        TIMING=$(ECO_FINAL)/tage_eco_timing.rpt SDC=constraints/func.sdc \
 	        $(TIMED) -o $(ECO_FINAL)/tage_eco.time $(call run_or,$(SCRIPTS)/finish.tcl,$(ECO_FINAL)/tage_eco.log)'
 	@cat $(ECO_FINAL)/tage_eco.rpt
