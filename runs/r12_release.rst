@@ -159,7 +159,7 @@ and run again.
 Figure (sign-off)               r11, before the ECO round  r12
 ==============================  =========================  =========================
 Setup WNS, SS (TNS)             +4.0 ps (0)                +4.0 ps (0)
-Setup WNS, FF                   +121.6 ps                  +121.6 ps
+Setup WNS, FF (final stage)     +121.6 ps                  +121.6 ps
 Hold WNS, FF                    -8.7 ps (5 endpoints)      +1.1 ps (+1.4 ps in shift)
 Hold WNS, SS                    -7.4 ps                    +3.9 ps
 Slew and capacitance            none over                  none over
@@ -170,6 +170,10 @@ IR drop, worst rail             2.08%                      2.08%
 Power, TT                       65.7 mW                    65.7 mW
 Placed cells                    55,009                     55,009
 ==============================  =========================  =========================
+
+The FF setup row is the flow's final stage, not sign-off: sign-off read
++410.9 ps at FF in r12 (``redir_valid`` to the push clock gate's enable).
+This table first gave the flow's figure under sign-off's heading.
 
 The flow's final stage read setup +4.0 ps at SS and hold +1.1 ps at FF
 (+1.9 ps at SS) on the same database: equal to sign-off at FF, and 2.0 ps
@@ -388,3 +392,7 @@ when it was stopped before its end: the second ECO has no final database
 and no sign-off. The next run should read the router's
 markers, and if they lie at cells that the repair resized in place, give
 resized cells the same free site as new ones.
+
+The markers' cause was found in :doc:`r13_eco_and_release`: eight new
+delay cells took swept names of the same master and were locked off the
+site grid, not the resized cells that this record suspected.

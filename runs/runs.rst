@@ -153,6 +153,39 @@ detailed routing, which the runs from r07 on reached.
      - +3.0 (global route, FF)
      - 0
      - 21 router violations (M1, M2) when stopped
+   * - :doc:`r13_eco_and_release`, third ECO
+     - 50ea062
+     - ECO routed to no marker after the delay-cell names were fixed; final stage only, no sign-off
+     - 8
+     - 468 added, 32 resized (stage report)
+     - not recorded
+     - -57.4 (final stage)
+     - -482.4 (final stage)
+     - -1.6 (final stage, FF)
+     - 0
+     - 0 router markers
+   * - :doc:`r13_eco_and_release`, ECO repair
+     - 23c94d6
+     - two passes of the route stage's swap repair on the third ECO (``make eco-final``); signed off in the release row
+     - 8
+     - 55,295 placed (468 added, 129 resized, 182 removed)
+     - not recorded
+     - +6.2 (final stage)
+     - 0 (final stage)
+     - +1.2 (final stage, FF)
+     - 0
+     - 0 router markers
+   * - :doc:`r13_eco_and_release`, release
+     - 23c94d6
+     - one ``make signoff`` in a fresh clone, stages kept by content: SIGNOFF PASS for ``tage`` and ``tage_eco``
+     - 8
+     - 55,009 and 55,295 placed
+     - 7,995.6 and 8,024.9 (sign-off)
+     - +4.0 and +6.2 (sign-off)
+     - 0 and 0 (sign-off)
+     - +1.1 and +1.2 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
 
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.

@@ -8,67 +8,53 @@ blocks, allocating on a mispredict. Each table is two single-port 256x64
 SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
-The original design is **signed off**: in run r12 the sign-off command
-gives SIGNOFF PASS on `tage` (28 checks passed, 6 not applicable), and the
-project's own checks pass on the same database. The layout was built in a
-clean clone by `make final` (synthesis to routing kept from the clone's
-empty-folder build of r11, their inputs unchanged; the repair stage and
-the final stage at commit 5dc444d), and signed off by
-`make signoff-original` at commit 1f8655d. The last miss of r11, hold
-on three scan_in paths, is closed by threshold-voltage swaps on the
-routed database, which need no new cell and no new wire.
+Release 1.0 is commit 23c94d6. At that commit one `make signoff`, run in
+a fresh clone (run r13), gives SIGNOFF PASS for the original design `tage`
+and for its two-entry allocation ECO `tage_eco`, and the project's own
+checks pass on both databases. In that run every layout stage was kept by
+content hash from a clone whose stages make had built from an empty
+folder (runs r11 to r13), so the command ran the two sign-offs and the own
+checks; the stages themselves ran at the commits that the run records
+name. The ECO keeps the outline, pins, pin order, macros and the place of
+every unchanged cell, and adds or resizes 1.09% of the original's
+instances (bound 3%).
 
-The two-entry allocation ECO is **not signed off**, and release 1.0 is
-**not declared**. Its first application to the r12 database (`make
-eco-final` at 635bb22) kept the outline, pins, pin order, macros and the
-place of every unchanged cell, and added 460 instances (0.84%, bound 3%),
-but sign-off gave SIGNOFF FAIL: setup -616.7 ps at SS on 308 endpoints,
-hold -7.6 ps at FF and -1.4 ps at SS, and 12 pins over the slew limit, all
-on or near the copied allocation cones. The ECO stage had copied the
-patched synthesis' gates without setup repair and timed them with no
-wire. It now repairs setup, slew and hold on placement and global-route
-parasitics in a session of its own: at global route the second attempt
-read +4.8 ps of setup and +3.0 ps of hold at FF with 460 instances added
-and 32 resized (0.89%). Its detailed route held 21 violations on M1 and
-M2 after seven passes and was stopped before it ended, so it has
-no sign-off (runs/r12).
+![Routed layout of the ECO database, run r13](runs/routed_r13_eco.png)
 
-![Routed layout, run r12](runs/routed_r12.png)
-
-The first ECO database of r12 (not signed off) is pictured in
-`runs/routed_r12_eco.png`.
+The original's routed layout is pictured in `runs/routed_r12.png`.
 
 ## Targets
 
-All layout figures are from the sign-off command on the r12 final
-database, unless a row says otherwise.
+Every layout figure is from the sign-off command in run r13 (commit
+23c94d6), unless a row says otherwise.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | WNS +4.0 ps at SS, TNS 0 (both modes, extracted); +121.6 ps at FF | r12 | 1f8655d |
-| Hold | 8 ps uncertainty | WNS +1.1 ps at FF, +3.9 ps at SS; 3,288 delay cells (83 placement, 2,878 clock tree, 327 global route) and 31 threshold-voltage swaps on the routed database | r12 | 1f8655d |
-| Slew and capacitance | Liberty limits (320 ps) | no pin over | r12 | 1f8655d |
-| Port buffers | a buffer at every switching port | every port | r12 | 1f8655d |
-| Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.1 ps worst (clock report and sign-off) | r12 | 1f8655d |
-| Register skew | none stated | 107.3 ps at SS, mean insertion 368.4 ps | r12 | 1f8655d |
-| Lookup latency | at most 6 cycles | 5 cycles in every bench run | r12 | 1f8655d |
-| Update throughput | one update in 3 cycles under full lookup load | 2.20 cycles (workload); streams 1.42 to 3.00 | r12 | 1f8655d |
-| Size | about 48,000 cells | 51,168 cells (synthesis), 55,009 placed, 16 SRAMs at 8 tables | r12 | 1f8655d |
-| Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final | r12 | 1f8655d |
-| Vt mix | SLVT at most 25% of cells | 17.3% of 55,009 cells (layout checker) | r12 | 1f8655d |
-| Scan | full scan, at most 400 flops a chain | 32 chains of 252 to 253 flops, all 32 shifted in simulation | r12 | 1f8655d |
-| Pins | wide ports on the north edge in the fetch unit's order | 184 pins in order on M5, 68 on the west edge on M4 | r12 | 1f8655d |
-| Layers | M1 to M7 for signals | 55,492 wired nets at or below M7, no overflow, no router marker | r12 | 1f8655d |
-| DRC and LVS | the flow's deck, pins traced | both pass | r12 | 1f8655d |
-| Static IR drop | 2.5% per rail, bump-fed, 1.5 mW per SRAM | 2.08% worst rail (14.6 mV) | r12 | 1f8655d |
-| Power | none stated | 65.7 mW at TT | r12 | 1f8655d |
-| Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | r12 | 1f8655d |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (tests/formal) | r12 | 1f8655d |
-| ECO size | at most 3% of instances added or resized | first ECO: 460 added, 0 resized, 174 removed, 0.84% of 55,009 (sign-off goal `eco_changed_pct`); second: 460 added, 32 resized, 0.89% (stage report, not signed off) | r12 ECO | 635bb22, 0404350 |
-| ECO sign-off | the original's targets | first ECO: SIGNOFF FAIL, setup -616.7 ps at SS (308 endpoints, TNS -20.18 ns), hold -7.6 ps at FF and -1.4 ps at SS, 12 slew pins over 320 ps; frozen, goals, routing, DRC, LVS, IR (2.09%) and the function checks pass. Second: no sign-off (route stopped at 21 violations) | r12 ECO | 635bb22, 0404350 |
+| Target | Limit | Original (`tage`) | ECO (`tage_eco`) |
+|---|---|---|---|
+| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +4.0 ps at SS, +410.9 ps at FF, TNS 0 (both modes, extracted) | +6.2 ps at SS, +410.3 ps at FF, TNS 0 |
+| Hold | 8 ps uncertainty | WNS +1.1 ps at FF (+1.4 ps in shift), +3.9 ps at SS, TNS 0 | +1.2 ps at FF (+1.6 ps in shift), +3.0 ps at SS, TNS 0 |
+| Slew and capacitance | Liberty limits (320 ps) | no pin over | no pin over |
+| Port buffers | a buffer at every switching port | every port | every port |
+| Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.1 ps worst (clock report and sign-off) | 40.0 ps |
+| Register skew | none stated | 107.3 ps at SS, mean insertion 368.4 ps (clock report) | 113.0 ps, mean insertion 365.6 ps |
+| Lookup latency | at most 6 cycles | 5 cycles in every bench run | 5 cycles |
+| Update throughput | one update in 3 cycles under full lookup load | 2.20 cycles (workload); streams 1.42 to 3.00 | 2.17 cycles; streams 1.58 to 3.00 |
+| Size | about 48,000 cells | 51,168 cells (synthesis), 55,009 placed, 16 SRAMs at 8 tables | 50,940 (patched synthesis), 55,295 placed |
+| Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final | unchanged, 57.3% final |
+| Vt mix | SLVT at most 25% of cells | 17.3% of 55,009 cells (layout checker) | 17.6% of 55,295 |
+| Scan | full scan, at most 400 flops a chain | 32 chains of 252 to 253 flops, all 32 shifted in simulation | the same, all 32 shifted |
+| Pins | wide ports on the north edge in the fetch unit's order | 184 pins in order on M5, 68 on the west edge on M4 | unchanged (sign-off's frozen check) |
+| Layers | M1 to M7 for signals | 55,492 wired nets at or below M7, no overflow, no router marker | 55,778 nets, no router marker |
+| DRC and LVS | the flow's deck, pins traced | both pass | both pass |
+| Static IR drop | 2.5% per rail, bump-fed, 1.5 mW per SRAM | 2.08% worst rail (14.6 mV) | 2.09% (14.6 mV) |
+| Power | none stated | 65.7 mW at TT | 66.1 mW |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | 98.2%, 96.4% (patched copy) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (tests/formal) | 29 of 30, 20 of 20 |
+| ECO size | at most 3% of instances added or resized | | 468 added, 129 resized, 182 removed: 1.09% of 55,009 (goal `eco_changed_pct`) |
 
 The SRAM timing rests on the macro's typical-only view with a 10% derate,
-so every path through an SRAM is an estimate.
+so every path through an SRAM is an estimate. The flow's final stage reads
+setup +121.6 ps at FF on the original, where sign-off reads +410.9 ps; the
+path behind the flow's figure was not read.
 
 ## Tools
 
@@ -91,7 +77,7 @@ replaces or repeats a check of `signoff`.
 | `make signoff` | `make signoff-original` (the sign-off command on the final layout, then the layout checker, the clock report, the scan shift simulation and the four-state reset simulation), then `make signoff-eco` (the same on the ECO database, in the patched copy) |
 | `make scan-sim`, `make xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on its case |
 | `make eco-bench` | the ECO's patches applied to a copy, and the sign-off command's bench, coverage and mutants run on it (also in `make ci`) |
-| `make eco-synth`, `make eco`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database, then, in a second session, every wire destroyed, setup, slew and hold repaired on placement and global-route parasitics with every unchanged cell locked, the block routed in detail, and the result streamed; `eco-final` also checks the 3% bound and that the ECO's sign-off configuration lists the removed and moved start cells |
+| `make eco-synth`, `make eco`, `make eco-repair`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database, then, in a second session, every wire destroyed, setup, slew and hold repaired on placement and global-route parasitics with every unchanged cell locked, and the block routed in detail; `eco-repair` runs the route stage's threshold-voltage repair on it twice, and `eco-final` streams the result and checks the 3% bound and that the ECO's sign-off configuration lists the removed and moved start cells |
 | `make eco-except`, `make eco-except-bad` | writes the removed and moved start cells into `signoff/tage_eco.toml` (`eco/frozen_except.py`); shows that check failing on a stale list (in `make ci`) |
 | `make views`, `make views-eco` | hand-off views of the original and the ECO database: GDS, abstract LEF, Liberty at the slow and the fast corner, netlist, SPEF, SDC for each mode (built, never committed) |
 | `make formal` | the proof that the surviving mutant is equivalent |
@@ -143,10 +129,11 @@ Closed:
 - Synthesis, floorplan, power grid, scan, placement, clock tree, routing,
   the repair stage on the routed database and the final database, built by
   make in a clean clone (runs r11 and r12).
-- Sign-off of the original: SIGNOFF PASS in run r12, with the project's own
-  checks on the same database: the layout checker, the clock report (the
-  204 port registers that sign-off counts, every tree pin held to 320 ps),
-  the scan shift simulation through all 32 chains, and the four-state reset
+- Sign-off of the original and of the ECO: SIGNOFF PASS for both in one
+  `make signoff` at 23c94d6 (run r13), with the project's own checks on
+  each database: the layout checker, the clock report (the 204 port
+  registers that sign-off counts, every tree pin held to 320 ps), the scan
+  shift simulation through all 32 chains, and the four-state reset
   simulation. Each own check is seen to fail on a bad case under
   `tests/cases/`.
 - Every miss of r10 and r11 at its cause: slew and capacitance (the
@@ -161,29 +148,23 @@ Closed:
   5-cycle lookup latency.
 - Integration notes in `doc/integration.rst`, pin order in
   `doc/pin_order.csv`.
-- Hand-off views: `make views` built all nine views of the original and
-  `make views-eco` those of the first ECO database in run r12, and both
-  read the LEF and both Liberty models back.
-- The first ECO database's own checks: the layout checker, the clock
-  report (port registers 40.3 ps from the mean), the scan shift
-  simulation through all 32 chains and the four-state reset simulation of
-  the patched RTL and netlist pass (run r12).
+- The two-entry allocation ECO on the routed database (runs r12 and r13):
+  the changed cones copied in and repaired on placement and global-route
+  parasitics, every net routed again from the guides to no router marker,
+  and two passes of the route stage's threshold-voltage repair.
+- Hand-off views: `make views` built all nine views of the original in
+  run r12 and `make views-eco` those of the signed-off ECO database in run
+  r13, and each read the LEF and both Liberty models back.
 
 Open:
 
-- The ECO's sign-off, and with it release 1.0. The first ECO gave SIGNOFF
-  FAIL (setup, hold, slew). The second, with the new route phase, met
-  setup and hold at global route, but its detailed route held 21
-  violations on M1 and M2 and was stopped at landing (runs/r12). Its
-  views (`make views-eco`) were built only for the first ECO.
 - Detailed routing after routing redoes every net from the guides. The
   incremental detailed route, which keeps the unchanged wires, read about
   1,200 violations on them in a fresh session and stopped on DRT-1231; the
-  cause was not found (runs/r12).
-- `make signoff` has not run as one command: its parts (`make final`,
-  `make signoff-original`, `make eco-final`, `make signoff-eco`) ran one
-  by one in the same clean clone.
-- Register skew is 107.3 ps at SS; the tree changes estimated in
+  cause was not found (runs/r12). Routing every net again moved the
+  original's paths too: the ECO read -57.4 ps of setup before its repair
+  stage (runs/r13).
+- Register skew is 107.3 ps at SS (113.0 ps on the ECO); the tree changes estimated in
   runs/r10_review were not built.
 - The per-layer global-route adjustments did not shorten detailed routing
   and should go back to a flat 0.25 at the next route from the tree
