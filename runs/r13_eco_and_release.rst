@@ -29,9 +29,10 @@ original's delay cells, so eight of the twelve new ones took those names,
 with the same masters. The route phase takes a cell whose name and master
 match the original as unchanged and locks it before legalisation, so
 these eight stayed where the repair had put them, at their sinks' pins and
-off the site grid, over their neighbours. That is the M1 spacing and
-shorts that the router could not clear, since no M1 wire runs there. The
-same mistake also counted the eight as moved start cells rather than new
+off the site grid, over their neighbours. M1 carries no wire here, so
+such overlaps explain the M1 spacing and shorts that the router could not
+clear. The markers' places were not read; the evidence is that the route
+with this fixed ended with none (below). The same mistake also counted the eight as moved start cells rather than new
 ones.
 
 Fix (50ea062): the route phase starts the delay-cell serial above the
@@ -57,8 +58,10 @@ as new:
    eco: grt_repaired   setup 4.8 ps (TNS 0.0), hold at FF 3.0 ps
    eco: 468 cells added, 32 resized, 182 removed, 7 moved, 669 nets changed
 
-The 182 removed cells are the 174 swept ones and 8 buffers that setup
-repair took out. With the 7 moved start cells (all of them resized) they
+Every one of the 55,318 wired nets was routed again from a fresh global
+route; 669 of them differ from the original in their pins. The 182
+removed cells are the 174 swept ones and 8 buffers that setup repair took
+out. With the 7 moved start cells (all of them resized) they
 are the same 189 names that ``signoff/tage_eco.toml`` already listed
 under ``except``. The detailed route, from the guides with every wire
 destroyed:
