@@ -4,7 +4,7 @@ Vulpecula-TAGE is the tagged-table part of a server core's TAGE branch
 predictor. It looks up one 32-byte fetch block every cycle, predicts the
 direction of its four branch slots from 8 tagged tables with geometric
 history lengths, and trains the tables from a 16-entry queue of retired
-blocks, allocating on a mispredict. Each table is two single-port 256x64
+blocks, allocating on a mispredict (up to two entries in the ECO database). Each table is two single-port 256x64
 SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
@@ -12,10 +12,10 @@ Release 1.0 is commit 23c94d6. At that commit one `make signoff`, run in
 a fresh clone (run r13), gives SIGNOFF PASS for the original design `tage`
 and for its two-entry allocation ECO `tage_eco`, and the project's own
 checks pass on both databases. In that run every layout stage was kept by
-content hash from a clone whose stages make had built from an empty
-folder (runs r11 to r13), so the command ran the two sign-offs and the own
-checks; the stages themselves ran at the commits that the run records
-name. The ECO keeps the outline, pins, pin order, macros and the place of
+content hash from the clean clone, whose build folder started empty in
+r11 and in which make has run each stage again whenever its inputs
+changed. The command itself therefore ran the two sign-offs and the own
+checks, and the stages ran at the commits that the run records name. The ECO keeps the outline, pins, pin order, macros and the place of
 every unchanged cell, and adds or resizes 1.09% of the original's
 instances (bound 3%).
 
