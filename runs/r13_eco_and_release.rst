@@ -228,6 +228,53 @@ The worst setup path of the ECO is still a copied cone
 (``enable_mask[7]`` to ``u5_allocate[13]``). The worst hold at FF is a
 buffer word into an SRAM's write data, as on the original.
 
+Empty-folder rebuild of the original (50ea062, 26edc1e)
+-------------------------------------------------------
+
+A second fresh clone, at 50ea062 with an empty build folder, ran ``make
+signoff`` from 06:19. Synthesis, floorplan, placement and the clock tree
+were rebuilt, and the route stage's detailed route was under way when the
+kernel's out-of-memory killer stopped it at 07:49:
+
+.. code-block:: text
+
+   Out of memory: Killed process 28465 (openroad.bin) total-vm:26656764kB, anon-rss:25628368kB
+
+At that time the release run's sign-off (12 jobs) and the ECO's views had
+been started beside it. Earlier, a watcher meant to pause this route while
+the ECO's route ran had paused the stage script instead of the router,
+and the two detailed routes shared the machine for 11 minutes until the
+router was paused by hand. Only one detailed route, with nothing large
+beside it, fits in the machine's 47 GB.
+
+The clone was brought to 26edc1e, whose flow files equal 50ea062's, and
+``make signoff-original`` ran there with nothing else on the machine.
+The stages up to the clock tree were kept, and the route stage, the
+repair stage and the final stage ran. Each database matches the one that
+the clean clone built in r11 and r12, byte for byte (the first 12 hex
+digits of each SHA-256 are shown):
+
+=============================  ====================  ==================
+File                           Empty-folder clone    Clean clone (r12)
+=============================  ====================  ==================
+Floorplan database             9b7cc2c6b009          equal
+Placed database                4a1b3f923398          equal
+Clock-tree database            1441d7619716          equal
+Routed database                65f2e87a7b0a          equal
+Repaired and final database    c62286558da7          equal
+Final netlist                  516debd052e6          equal
+=============================  ====================  ==================
+
+The synthesized netlist differs only in the checkout's path inside its
+``src`` attributes, the SPEF only in its date line, and the GDS only in
+its time stamps (KLayout's ``strmcmp`` found no difference). The route
+stage took 102 min (107 min in r11), with the same violation counts in
+each pass (22,086, 3,808, 3,132, 90, 3, 3, 0). The target then gave
+SIGNOFF PASS on ``tage`` (28 passed) with the same figures as above, and
+the layout checker, the clock report, the scan shift simulation (32 of 32
+chains) and the four-state reset simulation passed. The ECO was not
+rebuilt in this clone.
+
 Weaknesses found
 ----------------
 

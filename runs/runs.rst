@@ -187,6 +187,18 @@ detailed routing, which the runs from r07 on reached.
      - 0
      - 0 router markers, DRC and LVS pass
 
+   * - :doc:`r13_eco_and_release`, empty-folder rebuild
+     - 50ea062, 26edc1e
+     - original rebuilt from an empty folder (route stopped once by the out-of-memory killer, then finished); every database equal to r12's; SIGNOFF PASS
+     - 8
+     - 55,009 placed
+     - 7,995.6 (sign-off)
+     - +4.0 (sign-off)
+     - 0 (sign-off)
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
 

@@ -164,6 +164,13 @@ Open:
   cause was not found (runs/r12). Routing every net again moved the
   original's paths too: the ECO read -57.4 ps of setup before its repair
   stage (runs/r13).
+- No single `make signoff` has run from an empty build folder. One at
+  50ea062 rebuilt synthesis to the clock tree and was stopped in detailed
+  routing by the out-of-memory killer, when other runs shared the machine.
+  `make signoff-original` then finished it in the same clone: every
+  database equals the clean clone's byte for byte, and sign-off gives
+  SIGNOFF PASS (runs/r13). The ECO has not been rebuilt from an empty
+  folder.
 - Register skew is 107.3 ps at SS (113.0 ps on the ECO); the tree changes estimated in
   runs/r10_review were not built.
 - The per-layer global-route adjustments did not shorten detailed routing
