@@ -176,3 +176,10 @@ Open:
 - The per-layer global-route adjustments did not shorten detailed routing
   and should go back to a flat 0.25 at the next route from the tree
   (runs/r11); the r12 layout still uses them, since its route was kept.
+- Code written twice: the supply-pin connection, the DRT-1231 retry, the
+  locked legalisation and the hold pass stand in both the ECO stage and the
+  route or repair scripts. Merging them edits files that the signed-off
+  original's stages hash, so it waits for the next full route.
+- In the ECO's route phase, `set_dont_use` on SLVT did not stop the
+  resizer's threshold-voltage moves (13 of its 32 resized cells went to
+  SLVT); the block's SLVT share is 17.6% against 25% (runs/r13).
