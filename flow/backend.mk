@@ -43,18 +43,19 @@ route: cts
 	        $(TIMED) -o $(PD)/5_route.time $(call run_or,$(SCRIPTS)/route.tcl,$(PD)/5_route.log)'
 	@cat $(PD)/5_route.rpt
 
+# $(call repair_pass,IN_DB,OUT_DB,PREFIX,ENV): one pass of the repair script,
+# its analyse and apply phases, with reports and logs named after PREFIX
+define repair_pass
+for phase in analyse apply; do $(OR_ENV) IN_DB=$(1) OUT_DB=$(2) REPORT=$(3).rpt SDC=constraints/func.sdc SWAPS=$(3).swaps PHASE=$$phase LOG=$(3)_$$phase.log $(4) $(TIMED) -o $(3)_$$phase.time $(call run_or,$(SCRIPTS)/route_repair.tcl,$(3)_$$phase.log) || exit 1; done
+endef
+
 # Repair what remains on the routed database
 REPAIR_DB   := $(PD)/5_1_repair.odb
 route-repair: route
 	@$(STAGE) route-repair $(STAMPS)/route-repair $(REPAIR_DB) "$(TOOLS_KEY)" \
 	    $(ROUTE_DB) constraints/func.sdc $(COMMON_TCL) $(SCRIPTS)/route_repair.tcl \
 	    $(SCRIPTS)/hold.tcl $(SCRIPTS)/eco_round.tcl -- \
-	    bash -c 'for phase in analyse apply; do \
-	        $(OR_ENV) IN_DB=$(ROUTE_DB) OUT_DB=$(REPAIR_DB) REPORT=$(PD)/5_1_repair.rpt \
-	            SDC=constraints/func.sdc SWAPS=$(PD)/5_1_repair.swaps PHASE=$$phase \
-	            LOG=$(PD)/5_1_repair_$$phase.log \
-	            $(TIMED) -o $(PD)/5_1_repair_$$phase.time \
-	            $(call run_or,$(SCRIPTS)/route_repair.tcl,$(PD)/5_1_repair_$$phase.log) || exit 1; done'
+	    bash -c '$(call repair_pass,$(ROUTE_DB),$(REPAIR_DB),$(PD)/5_1_repair)'
 	@cat $(PD)/5_1_repair.rpt
 
 # The sign-off configuration reads its copies under build/final.

@@ -29,34 +29,6 @@ set block [::flow::block]
 set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
     -clock $::cfg::min_clock_layer-$::cfg::max_signal_layer
 
-# Connects the supply pins of do-not-touch cells
-# global_connect passes over do-not-touch cells, so the input-port buffers
-# of the clock-tree stage had their supply pins on no net; the rails touch
-# them in the layout, but sign-off's grid and IR checks could not count
-# them (runs/r10). Their pins are joined to the block's supply nets here.
-proc connect_supply_pins {block} {
-    set supply [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} && ![dict exists $supply [$net getSigType]]} {
-            dict set supply [$net getSigType] $net
-        }
-    }
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![$inst isDoNotTouch]} continue
-        $inst setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            set type [[$iterm getMTerm] getSigType]
-            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-                $iterm connect [dict get $supply $type]
-                incr count
-            }
-        }
-        $inst setDoNotTouch 1
-    }
-    return $count
-}
-
 if {$phase eq "apply"} {
     # Time the routed block on the analyse phase's extraction
     read_spef -corner slow $work.before.spef
@@ -116,26 +88,20 @@ if {$phase eq "apply"} {
 
     if {$slews + $caps + $hold_short > 0} {
         set snapshot [::eco::snapshot]
-        ::eco::open_route
+        ::eco::open_route $work
 
         # Repair slew, load and hold
         ::set_dont_use *_ASAP7_75t_SL
         ::flow::repair_design_free
         ::flow::free_hold_cells
         set ::hold::estimate ""
-        lassign [::hold::repair $hold_margin] added left
-        set_case_analysis 1 [get_ports scan_en]
-        set_case_analysis 1 [get_ports test_mode]
-        lassign [::hold::repair $hold_margin] shift_added shift_left
-        set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 0 [get_ports test_mode]
-        dict set fig eco_hold_cells [expr {$added + $shift_added}]
+        lassign [::eco::hold_pass $hold_margin] added left
+        dict set fig eco_hold_cells $added
 
         set fig [dict merge $fig [::eco::close_route $snapshot $work]]
     }
 
-    set pins [connect_supply_pins $block]
-    dict set fig supply_pins_connected $pins
+    dict set fig supply_pins_connected [::eco::connect_supply_pins]
     write_db $out_db
     set fh [open $report a]
     dict for {key value} $fig { puts $fh [format "%-32s %s" $key $value] }
@@ -176,10 +142,27 @@ foreach inst [$block getInsts] {
     dict set start [$inst getName] [[$inst getMaster] getName]
 }
 
+# Read the cells that the repair may change
+# An ECO lists the cells of its changed cones and those right beside them;
+# without a list every cell may change.
+set scope [dict create]
+if {[info exists ::env(SCOPE)] && $::env(SCOPE) ne ""} {
+    set fh [open $::env(SCOPE)]
+    foreach name [split [string trim [read $fh]] "\n"] {
+        if {$name ne ""} { dict set scope $name 1 }
+    }
+    close $fh
+    if {![dict size $scope]} { ::flow::fail "the scope file $::env(SCOPE) lists no cell" }
+    dict set fig scope_cells [dict size $scope]
+}
+proc in_scope {inst} {
+    return [expr {![dict size $::scope] || [dict exists $::scope [$inst getName]]}]
+}
+
 # Swap threshold voltages on the failing paths
 # The resizer's own swap (repair_timing -sequence vt_swap) crashed on this
 # database (signal 11 in GlobalRouter::addDirtyNet, runs/r09), so the swap
-# is made here in one round. Cells on setup paths under the margin at the
+# is made here. Cells on setup paths under the margin at the
 # slow corner go one flavour faster (R to L, L to SL) where their hold
 # slack keeps 8 ps, while super-low-Vt cells stay under 24% of the logic
 # cells (the limit is 25%). Cells that drive hold paths under the margin at
@@ -216,7 +199,7 @@ proc path_cells {ends property keep} {
         set cell [get_cells -of_objects $pin]
         if {$cell eq ""} continue
         set inst [sta::sta_to_db_inst $cell]
-        if {![::flow::is_logic_cell $inst] || [$inst isDoNotTouch]} continue
+        if {![::flow::is_logic_cell $inst] || [$inst isDoNotTouch] || ![in_scope $inst]} continue
         dict set cells [$inst getName] $inst
     }
     return $cells
@@ -237,39 +220,6 @@ set setup_margin [::flow::env SETUP_MARGIN 2]
 set hold_margin [::flow::env HOLD_MARGIN 1]
 set setup_keep 20
 set hold_keep 8
-set setup_ends [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $setup_margin]
-dict set fig setup_endpoints_under_margin [llength $setup_ends]
-set faster_cells [path_cells $setup_ends slack_min $hold_keep]
-set hold_ends [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $hold_margin]
-dict set fig hold_endpoints_under_margin [llength $hold_ends]
-set slower_cells [path_cells $hold_ends slack_max $setup_keep]
-set faster_count 0
-set slower_count 0
-dict for {name inst} $faster_cells {
-    set other [flavour [$inst getMaster] 1]
-    if {$other eq ""} continue
-    if {[string match *_SL [$other getName]]} {
-        if {$slvt_cells >= $slvt_cap} continue
-        incr slvt_cells
-    }
-    $inst swapMaster $other
-    incr faster_count
-}
-dict for {name inst} $slower_cells {
-    if {[dict exists $faster_cells $name]} continue
-    if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
-    set other [flavour [$inst getMaster] -1]
-    if {$other eq ""} continue
-    if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt_cells -1 }
-    $inst swapMaster $other
-    incr slower_count
-}
-dict set fig cells_faster $faster_count
-dict set fig cells_slower $slower_count
-puts "route_repair: $faster_count cells one flavour faster, $slower_count one slower"
-
 # Close the hold misses that remain by swaps, in rounds
 # On r11 the first round left the paths from scan_in[9], [3] and [2] to
 # their chains' first flops 8.7 ps short at FF and 7.4 ps at SS in
@@ -326,7 +276,7 @@ proc hold_misses {margin} {
                 foreach pin $pins {
                     if {[get_property $pin direction] ne "output"} continue
                     set inst [db_inst_of $pin]
-                    if {$inst eq "" || ![::flow::is_logic_cell $inst]} continue
+                    if {$inst eq "" || ![::flow::is_logic_cell $inst] || ![in_scope $inst]} continue
                     if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
                     if {[get_property $pin slack_max] < $::setup_keep} continue
                     lappend data [$inst getName]
@@ -334,7 +284,7 @@ proc hold_misses {margin} {
                 set flop ""
                 set drivers {}
                 set inst [db_inst_of [get_pins $end]]
-                if {$inst ne "" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                if {$inst ne "" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [in_scope $inst]} {
                     set flop [$inst getName]
                     set clock [[$inst findITerm CLK] getNet]
                     # The buffers above the flop's clock pin, nearest first
@@ -344,6 +294,7 @@ proc hold_misses {margin} {
                             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
                         }
                         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+                        if {![in_scope $driver]} break
                         lappend drivers [$driver getName]
                         set clock [[$driver findITerm A] getNet]
                     }
@@ -401,66 +352,120 @@ proc clock_flops {buffer depth} {
 # the 8 ps of the data-path rule held back the buffer of u3_slots[3],
 # whose tightest sink had 4.6 ps.
 set clock_hold_keep 4
+
+# Repair setup and hold by swaps until both hold
+# A clock buffer made faster for hold moves its flops' capture edge
+# earlier, and can take a setup path under the margin that the first list
+# did not hold (the first ECO's repair left -4.2 ps so). Each pass takes
+# the setup misses again after its hold rounds, until a pass leaves none
+# or changes nothing.
+set faster_count 0
+set slower_count 0
 set hold_swaps 0
 set hold_flops 0
 set hold_clock_buffers 0
-for {set round 1} {$round <= 8} {incr round} {
-    set misses [hold_misses $hold_margin]
-    if {![dict size $misses]} break
-    set changed_round 0
-    set touched [dict create]
-    dict for {end record} $misses {
-        lassign $record data flop drivers
-        set done 0
-        foreach name $data {
-            if {[dict exists $touched $name]} { set done 1; break }
-            set inst [$block findInst $name]
-            if {[swap_flavour $inst -1]} {
-                dict set touched $name 1
-                incr hold_swaps
-                set done 1
-                break
-            }
+for {set pass 1} {1} {incr pass} {
+    set changes [expr {$faster_count + $slower_count + $hold_swaps + $hold_flops + $hold_clock_buffers}]
+    set setup_ends [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $setup_margin]
+    if {$pass == 1} { dict set fig setup_endpoints_under_margin [llength $setup_ends] }
+    set faster_cells [path_cells $setup_ends slack_min $hold_keep]
+    set hold_ends [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $hold_margin]
+    if {$pass == 1} { dict set fig hold_endpoints_under_margin [llength $hold_ends] }
+    set slower_cells [path_cells $hold_ends slack_max $setup_keep]
+    dict for {name inst} $faster_cells {
+        set other [flavour [$inst getMaster] 1]
+        if {$other eq ""} continue
+        if {[string match *_SL [$other getName]]} {
+            if {$slvt_cells >= $slvt_cap} continue
+            incr slvt_cells
         }
-        if {$done} { incr changed_round; continue }
-        if {$flop ne ""} {
-            if {[dict exists $touched $flop]} { incr changed_round; continue }
-            set inst [$block findInst $flop]
-            lassign [flop_slacks $inst] setup hold
-            if {$setup >= $setup_keep && [swap_flavour $inst -1]} {
-                dict set touched $flop 1
-                incr hold_flops
-                incr changed_round
-                continue
-            }
-        }
-        foreach driver $drivers {
-            if {[dict exists $touched $driver]} break
-            set buffer [$block findInst $driver]
-            if {[flavour [$buffer getMaster] 1] eq ""} continue
-            set fit 1
-            foreach sink [clock_flops $buffer 2] {
-                lassign [flop_slacks $sink] setup hold
-                if {$setup < $setup_keep || $hold < $clock_hold_keep} { set fit 0; break }
-            }
-            if {!$fit} break
-            if {[swap_flavour $buffer 1]} {
-                dict set touched $driver 1
-                incr hold_clock_buffers
-                incr changed_round
-                break
-            }
-        }
+        $inst swapMaster $other
+        incr faster_count
     }
-    puts "route_repair: hold round $round, [dict size $misses] endpoints under the margin, $changed_round changed"
-    if {!$changed_round} break
+    dict for {name inst} $slower_cells {
+        if {[dict exists $faster_cells $name]} continue
+        if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+        set other [flavour [$inst getMaster] -1]
+        if {$other eq ""} continue
+        if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt_cells -1 }
+        $inst swapMaster $other
+        incr slower_count
+    }
+    puts "route_repair: pass $pass, $faster_count cells one flavour faster, $slower_count one slower in all"
+
+    # Close the hold misses in rounds
+    for {set round 1} {$round <= 8} {incr round} {
+        set misses [hold_misses $hold_margin]
+        if {![dict size $misses]} break
+        set changed_round 0
+        set touched [dict create]
+        dict for {end record} $misses {
+            lassign $record data flop drivers
+            set done 0
+            foreach name $data {
+                if {[dict exists $touched $name]} { set done 1; break }
+                set inst [$block findInst $name]
+                if {[swap_flavour $inst -1]} {
+                    dict set touched $name 1
+                    incr hold_swaps
+                    set done 1
+                    break
+                }
+            }
+            if {$done} { incr changed_round; continue }
+            if {$flop ne ""} {
+                if {[dict exists $touched $flop]} { incr changed_round; continue }
+                set inst [$block findInst $flop]
+                lassign [flop_slacks $inst] setup hold
+                if {$setup >= $setup_keep && [swap_flavour $inst -1]} {
+                    dict set touched $flop 1
+                    incr hold_flops
+                    incr changed_round
+                    continue
+                }
+            }
+            foreach driver $drivers {
+                if {[dict exists $touched $driver]} break
+                set buffer [$block findInst $driver]
+                if {[flavour [$buffer getMaster] 1] eq ""} continue
+                set fit 1
+                foreach sink [clock_flops $buffer 2] {
+                    lassign [flop_slacks $sink] setup hold
+                    if {$setup < $setup_keep || $hold < $clock_hold_keep} { set fit 0; break }
+                }
+                if {!$fit} break
+                if {[swap_flavour $buffer 1]} {
+                    dict set touched $driver 1
+                    incr hold_clock_buffers
+                    incr changed_round
+                    break
+                }
+            }
+        }
+        puts "route_repair: hold round $round, [dict size $misses] endpoints under the margin, $changed_round changed"
+        if {!$changed_round} break
+    }
+
+    # Count what the pass leaves
+    set setup_left [llength [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $setup_margin]]
+    set hold_left [dict size [hold_misses $hold_margin]]
+    puts "route_repair: pass $pass leaves $setup_left setup and $hold_left hold endpoints under the margins"
+    if {!$setup_left && !$hold_left} break
+    if {$changes == $faster_count + $slower_count + $hold_swaps + $hold_flops + $hold_clock_buffers} break
+    if {$pass >= 6} break
 }
-set left [dict size [hold_misses $hold_margin]]
+dict set fig repair_passes $pass
+dict set fig cells_faster $faster_count
+dict set fig cells_slower $slower_count
 dict set fig hold_swaps_data_cells $hold_swaps
 dict set fig hold_swaps_flops $hold_flops
 dict set fig hold_swaps_clock_buffers $hold_clock_buffers
-dict set fig hold_endpoints_left $left
-puts "route_repair: hold swaps: $hold_swaps data-path cells, $hold_flops flops, $hold_clock_buffers clock buffers; $left endpoints under the margin left"
+dict set fig setup_endpoints_left $setup_left
+dict set fig hold_endpoints_left $hold_left
+puts "route_repair: hold swaps: $hold_swaps data-path cells, $hold_flops flops, $hold_clock_buffers clock buffers; $setup_left setup and $hold_left hold endpoints under the margins left"
 
 # Every change must keep the footprint
 set changed 0
