@@ -144,7 +144,7 @@ eco-bench:
 	cd $(ECO_FUNCTION) && signoff run signoff/tage_eco.toml --only design,bench,coverage,mutants \
 	    --out $(REPO)/build/signoff/eco_function
 
-ci: bench eco-bench eco-except-bad ci-flow early
+ci: bench eco-bench eco-except-bad eco-wires-bad eco-paths-bad ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(PD) $(STAMPS)
@@ -183,6 +183,8 @@ signoff-eco: eco-final
 	$(MAKE) --no-print-directory clock-report-eco || status=1; \
 	$(MAKE) --no-print-directory scan-sim DB=$(ECO_FINAL)/tage_eco.odb VERIFY=build/verify/eco || status=1; \
 	$(MAKE) --no-print-directory -C $(ECO_COPY) xcheck BUILD=build/synth VERIFY=$(REPO)/build/verify/eco || status=1; \
+	$(MAKE) --no-print-directory eco-null || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
 	exit $${status:-0}
 include eco/eco.mk
 
@@ -191,6 +193,20 @@ include eco/eco.mk
 .PHONY: formal
 formal:
 	tests/formal/run.sh
+
+# Pictures of the placed cells by unit, with the SRAMs outlined
+# With PICTURE_BASE set, the cells added or resized against that database
+# are marked. The pictures in runs/ are made by this target.
+PICTURE_DB   ?= $(FINAL_DB)
+PICTURE_BASE ?=
+PICTURE      ?= build/pictures/placed.png
+PICTURE_WORK := build/pictures/$(notdir $(basename $(PICTURE)))
+.PHONY: pictures
+pictures:
+	@mkdir -p build/pictures $(dir $(PICTURE))
+	@$(OR_ENV) IN_DB=$(PICTURE_DB) BASE_DB=$(PICTURE_BASE) OUT=$(PICTURE_WORK).csv \
+	    $(call run_or,$(SCRIPTS)/cell_map.tcl,$(PICTURE_WORK).log)
+	python3 $(SCRIPTS)/cell_map.py $(PICTURE_WORK).csv $(PICTURE)
 
 # Pin-order table from the final database; the generated file is committed
 .PHONY: pin-order
