@@ -18,14 +18,12 @@ ECO_LIMIT        := 3
 ECO_BASE_DB      ?= $(SIGNOFF_DIR)/tage.odb
 ECO_BASE_SPEF    ?= $(PD)/6_final.spef
 ECO_BASE_NETLIST ?= $(NETLIST)
+ECO_BASE_DEF     ?= $(PD)/6_final.def
 # The ECO route runs alone on the machine, so it takes 12 threads (8 in
 # r12's first ECO, whose detailed route took 89 min at 27.6 GB).
 ECO_THREADS      ?= 12
-# ECO_STOP=grt ends the route phase after its global route and repair,
-# with no database written, to judge a change there.
-ECO_STOP         ?=
 
-.PHONY: eco-synth eco eco-repair eco-final eco-except eco-except-bad eco-verify eco-rehearsal
+.PHONY: eco-synth eco-null eco eco-repair eco-final eco-except eco-except-bad eco-wires-bad eco-paths eco-paths-bad eco-verify eco-rehearsal
 
 # Synthesize a patched copy of the committed tree
 eco-synth:
@@ -39,6 +37,25 @@ eco-synth:
 	        make -C $(ECO_COPY) --no-print-directory synth BUILD=build/synth THREADS=8 \
 	            > $(ECO_DIR)/synth.log 2>&1 || { tail -30 $(ECO_DIR)/synth.log; exit 1; }'
 	@grep '^synth:' $(ECO_DIR)/synth.log || true
+
+# Route the routed original again with nothing changed
+# A fresh session takes up the routed database as the ECO's route phase
+# does; it must leave no router marker and every wire as it was.
+ECO_NULL := $(ECO_DIR)/null
+eco-null:
+	@for file in $(ECO_BASE_DB) $(ECO_BASE_DEF); do \
+	    [[ -f $$file ]] || { echo "eco-null: $$file is missing (make final builds it)"; exit 1; }; done
+	@mkdir -p $(ECO_NULL)
+	@$(STAGE) eco-null $(ECO_STAMPS)/eco-null $(ECO_NULL)/tage_null.def "$(TOOLS_KEY) THREADS=$(ECO_THREADS)" \
+	    $(ECO_BASE_DB) $(COMMON_TCL) eco/null_eco.tcl $(SCRIPTS)/eco_round.tcl -- \
+	    bash -c '$(OR_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_NULL)/tage_null.odb REPORT=$(ECO_NULL)/tage_null.rpt \
+	        THREADS=$(ECO_THREADS) $(TIMED) -o $(ECO_NULL)/tage_null.time \
+	        $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/null_eco.tcl > $(ECO_NULL)/tage_null.log 2>&1 \
+	        || { tail -30 $(ECO_NULL)/tage_null.log; echo "failed: see $(ECO_NULL)/tage_null.log"; exit 1; }'
+	@cat $(ECO_NULL)/tage_null.rpt
+	@: > $(ECO_NULL)/touched.txt
+	@python3 eco/wire_check.py $(ECO_BASE_DEF) $(ECO_NULL)/tage_null.def --touched $(ECO_NULL)/touched.txt \
+	    | tee $(ECO_NULL)/tage_null.wire_check.txt; exit $${PIPESTATUS[0]}
 
 # Copy the changed cones into the routed database and route them
 eco: eco-synth
@@ -54,8 +71,8 @@ eco: eco-synth
 	@$(STAGE) eco $(ECO_STAMPS)/eco $(ECO_DB) "$(TOOLS_KEY) THREADS=$(ECO_THREADS)" \
 	    $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_CONES) constraints/func.sdc $(COMMON_TCL) \
 	    eco/eco_stage.tcl $(SCRIPTS)/eco_round.tcl $(SCRIPTS)/hold.tcl -- \
-	    bash -c 'rm -f $(ECO_DB) && for phase in edit route; do \
-	        $(OR_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_DB) SPEF=$(ECO_BASE_SPEF) PHASE=$$phase ECO_STOP=$(ECO_STOP) \
+	    bash -c 'rm -f $(ECO_DB) && for phase in edit route detail; do \
+	        $(OR_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_DB) SPEF=$(ECO_BASE_SPEF) PHASE=$$phase \
 	        CONES=$(ECO_CONES) SDC=constraints/func.sdc REPORT=$(ECO_PD)/tage_eco.rpt LOG=$(ECO_PD)/tage_eco_$$phase.log \
 	        TIMING=$(ECO_PD)/tage_eco_timing.rpt THREADS=$(ECO_THREADS) \
 	        $(TIMED) -o $(ECO_PD)/tage_eco_$$phase.time \
@@ -63,26 +80,29 @@ eco: eco-synth
 	        || { tail -40 $(ECO_PD)/tage_eco_$$phase.log; echo "failed: see $(ECO_PD)/tage_eco_$$phase.log"; exit 1; }; done'
 	@cat $(ECO_PD)/tage_eco.rpt
 
-# Repair the routed ECO by threshold-voltage swaps
-# This is the route stage's repair script, run twice. On the third ECO the
-# first pass left -4.2 ps at SS on a path that its own hold swaps on two
-# clock buffers had moved, and the second pass closed it.
-ECO_REPAIR_DB    := $(ECO_PD)/tage_eco_repair.odb
+# Repair the routed ECO by threshold-voltage swaps inside its scope
+# Each pass runs the route stage's repair script on the cells that the
+# route phase left open. Passes go on until one changes nothing and leaves
+# no miss; one that changes nothing with a miss left stops the stage, and
+# so does the last pass allowed.
+ECO_REPAIR_DB     := $(ECO_PD)/tage_eco_repair.odb
+ECO_REPAIR_PASSES ?= 4
 eco-repair: eco
-	@$(STAGE) eco-repair $(ECO_STAMPS)/eco-repair $(ECO_REPAIR_DB) "$(TOOLS_KEY)" \
-	    $(ECO_DB) constraints/func.sdc $(COMMON_TCL) $(SCRIPTS)/route_repair.tcl \
+	@$(STAGE) eco-repair $(ECO_STAMPS)/eco-repair $(ECO_REPAIR_DB) "$(TOOLS_KEY) PASSES=$(ECO_REPAIR_PASSES)" \
+	    $(ECO_DB) $(ECO_PD)/tage_eco.scope.txt constraints/func.sdc $(COMMON_TCL) $(SCRIPTS)/route_repair.tcl \
 	    $(SCRIPTS)/hold.tcl $(SCRIPTS)/eco_round.tcl -- \
-	    bash -c 'rm -f $(ECO_REPAIR_DB) && in=$(ECO_DB) && for pass in 1 2; do \
-	        out=$(ECO_PD)/tage_eco_repair$$pass.odb; [[ $$pass == 2 ]] && out=$(ECO_REPAIR_DB); \
-	        for phase in analyse apply; do \
-	            log=$(ECO_PD)/tage_eco_repair$${pass}_$$phase.log; \
-	            $(OR_ENV) IN_DB=$$in OUT_DB=$$out REPORT=$(ECO_PD)/tage_eco_repair$$pass.rpt \
-	                SDC=constraints/func.sdc SWAPS=$(ECO_PD)/tage_eco_repair$$pass.swaps PHASE=$$phase LOG=$$log \
-	                $(TIMED) -o $(ECO_PD)/tage_eco_repair$${pass}_$$phase.time \
-	                $(OR_RUN) $(SCRIPTS)/route_repair.tcl > $$log 2>&1 \
-	                || { tail -40 $$log; echo "failed: see $$log"; exit 1; }; \
-	        done; in=$$out; done'
-	@for pass in 1 2; do echo "eco-repair: pass $$pass"; cat $(ECO_PD)/tage_eco_repair$$pass.rpt; done
+	    bash -c 'rm -f $(ECO_REPAIR_DB) $(ECO_PD)/tage_eco_repair*.rpt $(ECO_PD)/tage_eco_repair*.touched.txt && in=$(ECO_DB) && \
+	        for pass in $$(seq $(ECO_REPAIR_PASSES)); do \
+	            out=$(ECO_PD)/tage_eco_repair$$pass.odb; report=$(ECO_PD)/tage_eco_repair$$pass.rpt; \
+	            $(call repair_pass,$$in,$$out,$(ECO_PD)/tage_eco_repair$${pass},SCOPE=$(ECO_PD)/tage_eco.scope.txt); \
+	            changes=$$(awk "/^(cells_swapped|eco_hold_cells) /{s+=\$$2} END{print s+0}" $$report); \
+	            misses=$$(awk "/^(setup_endpoints_left|eco_slew_violations|eco_capacitance_violations|eco_hold_endpoints) /{s+=\$$2} END{print s+0}" $$report); \
+	            echo "eco-repair: pass $$pass, $$changes changes, $$misses misses left"; \
+	            if [[ $$changes == 0 && $$misses == 0 ]]; then cp $$out $(ECO_REPAIR_DB); exit 0; fi; \
+	            if [[ $$changes == 0 ]]; then echo "eco-repair: pass $$pass changed nothing and left $$misses misses"; exit 1; fi; \
+	            in=$$out; done; \
+	        echo "eco-repair: not clean after $(ECO_REPAIR_PASSES) passes"; exit 1'
+	@for report in $(ECO_PD)/tage_eco_repair*.rpt; do echo "eco-repair: $$report"; cat $$report; done
 
 # Final views of the ECO, then its size and the frozen layout checked
 # against the original database
@@ -103,6 +123,19 @@ eco-final: eco-repair
 	    --limit-percent $(ECO_LIMIT) | tee $(ECO_FINAL)/tage_eco.compare.txt; exit $${PIPESTATUS[0]}
 	@python3 eco/frozen_except.py $(ECO_PD)/tage_eco.removed.txt signoff/tage_eco.toml --check \
 	    || { echo "eco-final: run 'make eco-except' and commit signoff/tage_eco.toml"; exit 1; }
+	@cat $(ECO_PD)/tage_eco.touched.txt $$(ls $(ECO_PD)/tage_eco_repair*.touched.txt 2>/dev/null) \
+	    | sort -u > $(ECO_FINAL)/tage_eco.touched.txt
+	@python3 eco/wire_check.py $(ECO_BASE_DEF) $(ECO_FINAL)/tage_eco.def --touched $(ECO_FINAL)/tage_eco.touched.txt \
+	    --report $(ECO_FINAL)/tage_eco.wires.txt | tee $(ECO_FINAL)/tage_eco.wire_check.txt; exit $${PIPESTATUS[0]}
+
+# The wire check seen failing on an untouched net that moved
+ECO_WIRE_CASES := tests/cases/eco/wires
+eco-wires-bad:
+	@if python3 eco/wire_check.py $(ECO_WIRE_CASES)/original.def $(ECO_WIRE_CASES)/eco_bad.def \
+	    --touched $(ECO_WIRE_CASES)/touched.txt; then echo "eco-wires-bad: the check passed on a moved wire"; exit 1; fi
+	@python3 eco/wire_check.py $(ECO_WIRE_CASES)/original.def $(ECO_WIRE_CASES)/eco_good.def \
+	    --touched $(ECO_WIRE_CASES)/touched.txt
+	@echo "eco-wires-bad: the check failed on the moved wire and passed on the good case"
 
 # The except check seen failing on a stale list and passing on a current one
 eco-except-bad:
@@ -116,6 +149,48 @@ eco-except-bad:
 	@python3 eco/frozen_except.py tests/cases/eco/removed.txt $(ECO_DIR)/except-bad/current.toml > /dev/null
 	@python3 eco/frozen_except.py tests/cases/eco/removed.txt $(ECO_DIR)/except-bad/current.toml --check
 	@echo "eco-except-bad: the check failed on the stale list and passed on the current one"
+
+# Unchanged paths of the ECO
+# The ten worst paths of each check that pass through no changed cell and
+# no touched net are found on the original and timed again on the ECO.
+ECO_PATHS_LIMIT   ?= 0.1
+ECO_PATHS_THREADS ?= 4
+ECO_CHANGED_CELLS := $(ECO_FINAL)/tage_eco.changed_cells.txt
+ECO_TOUCHED_NETS  := $(ECO_FINAL)/tage_eco.touched.txt
+ECO_PATHS_CASES   := tests/cases/eco/paths
+
+# Time the unchanged paths before and after the ECO
+eco-paths: eco-final
+	@[[ -f $(ECO_TOUCHED_NETS) ]] || { echo "eco-paths: $(ECO_TOUCHED_NETS) is missing (make eco-final writes it)"; exit 1; }
+	@awk -F'\t' '$$1 == "inst" { cell = $$3 " " $$6 " " $$7; \
+	        if (FILENAME == ARGV[1]) before[$$2] = cell; else after[$$2] = cell } \
+	    END { for (name in before) if (!(name in after) || before[name] != after[name]) print name; \
+	        for (name in after) if (!(name in before)) print name }' \
+	    $(ECO_FINAL)/layout_original.txt $(ECO_FINAL)/layout_eco.txt | sort > $(ECO_CHANGED_CELLS)
+	@echo "eco-paths: $$(wc -l < $(ECO_CHANGED_CELLS)) changed cells, $$(wc -l < $(ECO_TOUCHED_NETS)) touched nets"
+	@$(OR_ENV) IN_DB=$(ECO_BASE_DB) SPEF=$(ECO_BASE_SPEF) SDC=constraints/func.sdc \
+	    CHANGED_CELLS=$(ECO_CHANGED_CELLS) TOUCHED_NETS=$(ECO_TOUCHED_NETS) THREADS=$(ECO_PATHS_THREADS) \
+	    OUT=$(ECO_FINAL)/paths_original.txt $(TIMED) -o $(ECO_FINAL)/paths_original.time \
+	    $(OPENROAD) -exit -no_splash -threads $(ECO_PATHS_THREADS) eco/unchanged_paths.tcl \
+	    > $(ECO_FINAL)/paths_original.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL)/paths_original.log; echo "failed: see $(ECO_FINAL)/paths_original.log"; exit 1; }
+	@grep '^unchanged_paths:' $(ECO_FINAL)/paths_original.log
+	@$(OR_ENV) IN_DB=$(ECO_FINAL)/tage_eco.odb SPEF=$(ECO_FINAL)/tage_eco.spef SDC=constraints/func.sdc \
+	    CHANGED_CELLS=$(ECO_CHANGED_CELLS) TOUCHED_NETS=$(ECO_TOUCHED_NETS) THREADS=$(ECO_PATHS_THREADS) \
+	    PATHS_IN=$(ECO_FINAL)/paths_original.txt OUT=$(ECO_FINAL)/paths_eco.txt \
+	    $(TIMED) -o $(ECO_FINAL)/paths_eco.time \
+	    $(OPENROAD) -exit -no_splash -threads $(ECO_PATHS_THREADS) eco/unchanged_paths.tcl \
+	    > $(ECO_FINAL)/paths_eco.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL)/paths_eco.log; echo "failed: see $(ECO_FINAL)/paths_eco.log"; exit 1; }
+	@python3 eco/unchanged_paths.py $(ECO_FINAL)/paths_original.txt $(ECO_FINAL)/paths_eco.txt \
+	    --limit-ps $(ECO_PATHS_LIMIT) | tee $(ECO_FINAL)/tage_eco.paths.txt; exit $${PIPESTATUS[0]}
+
+# The compare seen failing on a path off by 0.15 ps and passing within the limit
+eco-paths-bad:
+	@if python3 eco/unchanged_paths.py $(ECO_PATHS_CASES)/before.txt $(ECO_PATHS_CASES)/after_bad.txt; then \
+	    echo "eco-paths-bad: the compare passed on a path off by 0.15 ps"; exit 1; fi
+	@python3 eco/unchanged_paths.py $(ECO_PATHS_CASES)/before.txt $(ECO_PATHS_CASES)/after_good.txt
+	@echo "eco-paths-bad: the compare failed on the bad pair and passed on the good one"
 
 # Writes the swept cells into the ECO's sign-off configuration
 eco-except:

@@ -14,45 +14,18 @@ set report [::flow::env REPORT]
 set timing [::flow::env TIMING]
 set work [file rootname $out_db]
 set phase [::flow::env PHASE]
-set stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
 set start_time [clock seconds]
-if {$phase ni {edit route}} { ::flow::fail "PHASE must be edit or route, not '$phase'" }
+if {$phase ni {edit route detail}} { ::flow::fail "PHASE must be edit, route or detail, not '$phase'" }
 
-# Connects the supply pins of do-not-touch cells
-# global_connect passes over do-not-touch cells, which left the input-port
-# buffers with their supply pins on no net.
-proc connect_supply_pins {block} {
-    set supply [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} && ![dict exists $supply [$net getSigType]]} {
-            dict set supply [$net getSigType] $net
-        }
-    }
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![$inst isDoNotTouch]} continue
-        $inst setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            set type [[$iterm getMTerm] getSigType]
-            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-                $iterm connect [dict get $supply $type]
-                incr count
-            }
-        }
-        $inst setDoNotTouch 1
-    }
-    return $count
-}
 # Route phase: repair, place and route the edited block
 # The edit phase copied the cones in with no parasitics on their nets, and
 # read +356 ps of setup at the patched registers where sign-off then read
 # -616.6 ps on the routed ECO of r12: 16 gates deep, with slews up to
 # 310 ps. This phase times the edited block on placement and then on
-# global-route parasitics and repairs setup, slew and hold on both, as the
-# route stage does, before any wire is laid. Every old wire is destroyed
-# first: the incremental detailed route on the kept wires never cleared
-# about 1,200 violations (runs/r12), and the resizer crashed on a routed
-# database in a grid callback (runs/r09, r12).
+# global-route parasitics and repairs setup, slew and hold on both, before
+# any wire is laid. Repair may change only the cones, their registers and
+# the cells that drive their inputs; every other cell and net is held
+# do-not-touch, and only the nets that the change touches lose their wires.
 if {$phase eq "route"} {
     ::flow::load_db $work.edit.odb
     set_thread_count [::flow::env THREADS 12]
@@ -66,18 +39,77 @@ if {$phase eq "route"} {
     set fig [string trim [read $fh]]
     close $fh
     lassign $snapshot placed wiring
-
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-    dict set fig eco_nets_wires_destroyed $cleared
     set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
         -clock $::cfg::min_clock_layer-$::cfg::max_signal_layer
     foreach {layer adjustment} $::cfg::layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    # Find the cells that repair may change
+    set fh [open $cones_file]
+    set cones [json::json2dict [read $fh]]
+    close $fh
+    set scope [dict create]
+    set cone_pins {}
+    foreach record [dict get $cones registers] {
+        dict set scope [dict get $record instance] 1
+        lappend cone_pins "[dict get $record instance]/[dict get $record pin]"
+    }
+    dict for {net leaf} [dict get $cones leaves] {
+        if {[dict get $leaf kind] eq "cell"} { dict set scope [dict get $leaf instance] 1 }
+    }
+    set scope_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed [$inst getName]] && ![dict exists $scope [::flow::plain_name $inst]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} continue
+            dict set scope_nets [$net getName] 1
+        }
+    }
+
+    # Hold every other cell and net
+    # The loads of an open net stay free as well, since buffering the net
+    # moves them onto the new buffer; their other nets stay held.
+    set fenced_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $placed [$inst getName]] || [dict exists $scope [::flow::plain_name $inst]]} continue
+        if {![::flow::is_logic_cell $inst] || [$inst isDoNotTouch]} continue
+        set open 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $scope_nets [$net getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+                set open 1
+                break
+            }
+        }
+        if {$open} continue
+        $inst setDoNotTouch 1
+        lappend fenced_cells $inst
+    }
+    set fenced_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $scope_nets [$net getName]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend fenced_nets $net
+    }
+    set open_cells 0
+    foreach inst [$block getInsts] {
+        if {[::flow::is_logic_cell $inst] && ![$inst isDoNotTouch]} { incr open_cells }
+    }
+    dict set fig eco_scope_cells $open_cells
+    dict set fig eco_scope_nets [dict size $scope_nets]
+    puts "eco: [llength $fenced_cells] cells and [llength $fenced_nets] nets held, $open_cells cells and [dict size $scope_nets] nets open to repair"
+
+    # Keep delay cells to the open nets
+    rename ::hold::endpoints ::hold::block_endpoints
+    proc ::hold::endpoints {} {
+        set found {}
+        foreach iterm [::hold::block_endpoints] {
+            if {[[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} continue
+            lappend found $iterm
+        }
+        return $found
     }
 
     proc route_timing {prefix} {
@@ -87,39 +119,17 @@ if {$phase eq "route"} {
         dict set fig ${prefix}_setup_wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
         dict set fig ${prefix}_setup_tns_slow_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
         dict set fig ${prefix}_hold_wns_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
-        puts [format "eco: %-14s setup %s ps (TNS %s), hold at FF %s ps" $prefix \
-            [dict get $fig ${prefix}_setup_wns_slow_ps] [dict get $fig ${prefix}_setup_tns_slow_ps] \
-            [dict get $fig ${prefix}_hold_wns_fast_ps]]
-    }
-    # Places new and resized cells with every unchanged cell locked; a new
-    # cell keeps a free site on each side
-    proc legalize {} {
-        upvar #0 placed placed
-        set block [::flow::block]
-        set locked {}
-        set padded {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $placed $name]} {
-                if {[::flow::is_logic_cell $inst]} {
-                    set cell [sta::find_instance [::flow::plain_name $inst]]
-                    if {$cell eq "NULL" || $cell eq ""} { ::flow::fail "the timer does not know $name" }
-                    lappend padded $cell
-                }
-                continue
-            }
-            if {[lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} continue
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
+        set cone 1e6
+        foreach pin $::cone_pins {
+            set found [sta::find_pin $pin]
+            if {$found eq "" || $found eq "NULL"} { ::flow::fail "the timer does not know $pin" }
+            set slack [get_property $found slack_max]
+            if {$slack ne "" && abs($slack) < 1e6} { set cone [expr {min($cone, $slack)}] }
         }
-        if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
-        detailed_placement
-        if {[llength $padded]} { set_placement_padding -instances $padded -left 0 -right 0 }
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        # Stops on any cell off the site grid or overlapping another
-        check_placement -verbose
+        dict set fig ${prefix}_cone_setup_wns_slow_ps [format %.1f $cone]
+        puts [format "eco: %-20s setup %s ps (TNS %s), at the patched registers %s ps, hold at FF %s ps" $prefix \
+            [dict get $fig ${prefix}_setup_wns_slow_ps] [dict get $fig ${prefix}_setup_tns_slow_ps] \
+            [dict get $fig ${prefix}_cone_setup_wns_slow_ps] [dict get $fig ${prefix}_hold_wns_fast_ps]]
     }
     proc route_globally {args} {
         if {[catch {global_route {*}$args} message]} {
@@ -129,149 +139,147 @@ if {$phase eq "route"} {
     set setup_margin [::flow::env SETUP_MARGIN 10]
     set hold_margin [::flow::env HOLD_MARGIN 3]
 
-    # Placement parasitics: slew, load and setup
-    legalize
+    # Repair slew, load and setup on placement parasitics
+    # Threshold-voltage swaps are off: the resizer's swap list ignores
+    # set_dont_use once it has looked at an SLVT cell of the same kind
+    # (13 of release 1.0's 32 resized cells went to SLVT), and with the
+    # held cells it crashed. Buffer removal is off since it rewires the
+    # held net in front of the buffer.
+    ::eco::legalize $placed
     estimate_parasitics -placement
     ::flow::read_constraints $sdc
     route_timing placed
     ::flow::repair_design_free
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
-    legalize
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_vt_swap -skip_buffer_removal
+    ::eco::legalize $placed
     estimate_parasitics -placement
     route_timing placement_repaired
 
-    # Global route, then setup, slew and hold on its parasitics
-    pin_access
-    route_globally -congestion_report_file $work.congestion.rpt
-    estimate_parasitics -global_routing
-    ::flow::read_constraints $sdc
+    # Route every net globally
+    # A session that loads a routed database keeps no global-route state,
+    # so an incremental route here would leave the new nets without guides
+    # (runs/r14). Each repair below is followed by a fresh global route of
+    # every net. The global router passes over a held net, so a touched
+    # net is released and loses its stale wires first; held, a net whose
+    # load had been resized was routed to one of its two pins (RSZ-0074).
+    # Every other net keeps its wires.
+    set held_nets [dict create]
+    foreach net $fenced_nets { dict set held_nets [$net getName] 1 }
+    set cleared 0
+    proc route_all {label} {
+        set touched [::eco::touched_nets $::placed $::wiring]
+        foreach net $touched {
+            if {[dict exists $::held_nets [$net getName]]} { $net setDoNotTouch 0 }
+        }
+        incr ::cleared [::eco::destroy_wires $touched]
+        route_globally -congestion_report_file $::work.congestion_$label.rpt
+        estimate_parasitics -global_routing
+        ::flow::read_constraints $::sdc
+    }
+    route_all placed
     route_timing grt
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
-    ::flow::repair_design_free
-    route_globally -start_incremental
-    legalize
-    route_globally -end_incremental -congestion_report_file $work.congestion_setup.rpt
-    estimate_parasitics -global_routing
-    ::flow::read_constraints $sdc
+
+    # Repair setup on global-route parasitics
+    # Slew and load were repaired on placement parasitics above and are
+    # checked again on the extraction in the repair stage. repair_design
+    # here stopped on a scan net left with one load by the sweep, whose
+    # global route it read as reaching one of its two pins (RSZ-0074).
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_vt_swap -skip_buffer_removal
+    ::eco::legalize $placed
+    route_all setup
+    route_timing grt_setup
+
+    # Repair hold with delay cells under names the original never used
+    # The sweep frees some of the original's hold_delay_N names. In the
+    # second attempt of release 1.0 eight new delay cells took swept names
+    # of the same master, passed for unchanged cells, were locked off the
+    # site grid, and left M1 and M2 markers that the router could not clear.
     ::flow::free_hold_cells
     set ::hold::estimate ""
-    # New delay cells take names that the original never used
-    # ::hold::insert takes the first free hold_delay_N, and the sweep frees
-    # some of the original's. In the second attempt eight new delay cells
-    # took swept names of the same master, passed for unchanged cells, were
-    # locked, and were never legalized: off the site grid, they left the
-    # M1 and M2 markers that the detailed route could not clear.
     foreach name [dict keys $placed] {
         if {[regexp {^hold_delay_([0-9]+)$} $name -> serial] && $serial > $::hold::count} {
             set ::hold::count $serial
         }
     }
-    route_globally -start_incremental
-    lassign [::hold::repair $hold_margin] added left
-    set_case_analysis 1 [get_ports scan_en]
-    set_case_analysis 1 [get_ports test_mode]
-    lassign [::hold::repair $hold_margin] shift_added shift_left
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
-    dict set fig eco_hold_left [expr {$left + $shift_left}]
-    legalize
-    route_globally -end_incremental -congestion_report_file $work.congestion_hold.rpt
-    estimate_parasitics -global_routing
-    ::flow::read_constraints $sdc
+    lassign [::eco::hold_pass $hold_margin] added left
+    dict set fig eco_hold_cells $added
+    dict set fig eco_hold_left $left
+    ::eco::legalize $placed
+    route_all hold
     route_timing grt_repaired
+    report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing
+    report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 >> $timing
 
     # Count the changes against the original
     # Every start cell that is gone or stands elsewhere is listed for the
     # sign-off's frozen placement (eco/frozen_except.py).
-    set added 0
-    set resized 0
-    set current [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        dict set current $name 1
-        if {![dict exists $placed $name]} {
-            if {[::flow::is_logic_cell $inst]} { incr added }
-            continue
-        }
-        if {[lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} { incr resized }
-    }
-    set changed_names {}
-    set removed 0
-    set moved 0
-    dict for {name record} $placed {
-        lassign $record location master
-        if {[string match FILLER* $master]} continue
-        if {![dict exists $current $name]} {
-            incr removed
-            lappend changed_names [string map {\\ ""} $name]
-        } elseif {[[$block findInst $name] getLocation] ne $location} {
-            # Only a resized cell is free to move; one of its old master
-            # that stands elsewhere is a new cell under a reused name.
-            if {[[[$block findInst $name] getMaster] getName] eq $master} {
-                ::flow::fail "$name has its old master but moved: a new cell under an old name"
-            }
-            incr moved
-            lappend changed_names [string map {\\ ""} $name]
-        }
-    }
+    lassign [::eco::changed_cells $placed] new resized moved removed
     set fh [open $work.removed.txt w]
-    foreach name [lsort $changed_names] { puts $fh $name }
+    foreach name [lsort [concat $removed $moved]] { puts $fh [string map {\\ ""} $name] }
     close $fh
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $wiring $name] || [dict get $wiring $name] ne [::eco::net_pins $net]} { incr rerouted }
+    set touched [::eco::touched_nets $placed $wiring]
+    set fh [open $work.touched.txt w]
+    foreach net $touched { puts $fh [$net getName] }
+    close $fh
+    foreach net $touched {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            ::flow::fail "touched net [$net getName] has no global route"
+        }
     }
-    dict set fig eco_cells_added $added
-    dict set fig eco_cells_resized $resized
-    dict set fig eco_cells_removed $removed
-    dict set fig eco_cells_moved $moved
-    dict set fig eco_nets_changed $rerouted
-    puts "eco: $added cells added, $resized resized, $removed removed, $moved moved, $rerouted nets changed"
-    if {$stop eq "grt"} {
-        ::flow::write_report $report $fig
-        dict for {key value} $fig { puts [format "eco: %-28s %s" $key $value] }
-        puts "eco: stopped after global route (ECO_STOP=grt)"
-        exit
+    dict set fig eco_cells_added [llength $new]
+    dict set fig eco_cells_resized [llength $resized]
+    dict set fig eco_cells_removed [llength $removed]
+    dict set fig eco_cells_moved [llength $moved]
+    dict set fig eco_nets_touched [llength $touched]
+    set ruled 0
+    foreach net $touched {
+        if {[$net getNonDefaultRule] ne "NULL"} { incr ruled }
+    }
+    dict set fig eco_nets_touched_with_clock_rule $ruled
+    puts "eco: [llength $new] cells added, [llength $resized] resized, [llength $removed] removed, [llength $moved] moved, [llength $touched] nets touched"
+
+    # Write the cells that the repair stage may change
+    set fh [open $work.scope.txt w]
+    foreach inst [$block getInsts] {
+        if {[::flow::is_logic_cell $inst] && ![$inst isDoNotTouch]} { puts $fh [$inst getName] }
+    }
+    close $fh
+
+    # Release the held cells and nets
+    foreach inst $fenced_cells { $inst setDoNotTouch 0 }
+    dict for {name flag} $held_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { $net setDoNotTouch 0 }
     }
 
-    # Route in detail
-    # On DRT-1231 the wires of every net on the named pins' cells are
-    # destroyed and the router runs again, up to two more times.
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $work.drc.rpt -verbose 1} message]} break
-        if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![info exists ::env(LOG)]} {
-            ::flow::fail "detailed route stopped: $message"
-        }
-        set fh [open $::env(LOG)]
-        set text [read $fh]
-        close $fh
-        set cells [dict create]
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
-        }
-        foreach name [dict keys $cells] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} { ::flow::fail "DRT-1231 names $name, which is not in the block" }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "eco: DRT-1231 on [dict size $cells] cells, route attempt [expr {$attempt + 1}]"
-    }
-    set markers [::flow::router_markers $work.drc.rpt]
-    dict set fig eco_drc_markers $markers
-    if {$markers > 0} {
-        ::flow::fail "$markers router markers left after the ECO route, see $work.drc.rpt"
-    }
+    # Hand the routed block to the detail phase
+    # The detailed route runs in a session of its own on this database, so
+    # that it can be run again without the repairs before it.
+    incr cleared [::eco::destroy_wires $touched]
+    dict set fig eco_nets_wires_destroyed $cleared
+    write_db $work.grt.odb
+    set fh [open $work.route_figures w]
+    puts $fh $fig
+    close $fh
+    puts "eco: route phase done in [expr {[clock seconds] - $start_time}] s"
+    exit
+}
+
+# Detail phase: route the touched nets in detail, fill and connect
+if {$phase eq "detail"} {
+    ::flow::load_db $work.grt.odb
+    set_thread_count [::flow::env THREADS 12]
+    set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
+        -clock $::cfg::min_clock_layer-$::cfg::max_signal_layer
+    set fh [open $work.route_figures]
+    set fig [string trim [read $fh]]
+    close $fh
+    dict set fig eco_drc_markers [::eco::detailed_route $work]
     ::flow::fill_rows
     global_connect
-    dict set fig supply_pins_connected [connect_supply_pins $block]
+    dict set fig supply_pins_connected [::eco::connect_supply_pins]
     write_db $out_db
-    dict set fig eco_seconds [expr {[clock seconds] - $start_time}]
+    dict set fig eco_detail_seconds [expr {[clock seconds] - $start_time}]
     ::flow::write_report $report $fig
     dict for {key value} $fig { puts [format "eco: %-28s %s" $key $value] }
     exit

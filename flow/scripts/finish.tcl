@@ -79,6 +79,7 @@ foreach {name scene} [list slow $slow fast $fast] {
     dict set fig hold_tns_${name}_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing
+report_checks -scenes fast -path_delay max -group_path_count 10 -digits 1 >> $timing
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_tns -digits 1 >> $timing
