@@ -199,6 +199,18 @@ detailed routing, which the runs from r07 on reached.
      - 0
      - 0 router markers, DRC and LVS pass
 
+   * - :doc:`r14_incremental_eco`
+     - 41efa37, 76786c0
+     - null ECO routed with no marker and every wire kept; original's repair and final stage again (byte-identical); ECO route stopped in detailed routing on DRT-1231
+     - 8
+     - 55,009 placed; ECO 514 added, 1 resized, 174 removed
+     - not recorded
+     - +4.0 (original, final stage); ECO -10.9 at global route
+     - 0 (original); ECO -23.8 at global route
+     - +1.1 (original, final stage, FF)
+     - 0
+     - null ECO 0 markers; ECO 373 after the second pass, then DRT-1231
+
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
 

@@ -14,14 +14,19 @@ and for its two-entry allocation ECO `tage_eco`, and the project's own
 checks pass on both databases. In that run every layout stage was kept by
 content hash from the clean clone, whose build folder started empty in
 r11 and in which make has run each stage again whenever its inputs
-changed. The command itself therefore ran the two sign-offs and the own
-checks, and the stages ran at the commits that the run records name. The ECO keeps the outline, pins, pin order, macros and the place of
-every unchanged cell, and adds or resizes 1.09% of the original's
-instances (bound 3%).
+changed. Release 1.0's ECO keeps the outline,
+pins, pin order, macros and the place of every unchanged cell, but routes
+every net again.
 
-![Routed layout of the ECO database, run r13](runs/routed_r13_eco.png)
+Release 1.1 is not declared. Its ECO route keeps every untouched wire
+(runs/r14): the cause of the old incremental route's failure is found and
+fixed, and a null ECO on the routed original now routes with no marker
+and every wire unchanged (`make eco-null`). The real ECO's detailed route
+still stops in its third pass on DRT-1231, so at this commit `make
+eco-final`, and with it `make signoff`, fails on the ECO; `make
+signoff-original` passes. The figures below are release 1.0's.
 
-The original's routed layout is pictured in `runs/routed_r12.png`.
+![Placed cells of the original by unit, run r14](runs/placed_tage.png)
 
 ## Targets
 
@@ -30,7 +35,7 @@ Every layout figure is from the sign-off command in run r13 (commit
 
 | Target | Limit | Original (`tage`) | ECO (`tage_eco`) |
 |---|---|---|---|
-| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +4.0 ps at SS, +410.9 ps at FF, TNS 0 (both modes, extracted) | +6.2 ps at SS, +410.3 ps at FF, TNS 0 |
+| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +4.0 ps at SS, +121.6 ps at FF (`rst_n` to `upd_ready`; +410.9 ps to registers and clock gates), TNS 0 (both modes, extracted) | +6.2 ps at SS, +410.3 ps at FF to registers and clock gates, TNS 0 |
 | Hold | 8 ps uncertainty | WNS +1.1 ps at FF (+1.4 ps in shift), +3.9 ps at SS, TNS 0 | +1.2 ps at FF (+1.6 ps in shift), +3.0 ps at SS, TNS 0 |
 | Slew and capacitance | Liberty limits (320 ps) | no pin over | no pin over |
 | Port buffers | a buffer at every switching port | every port | every port |
@@ -52,9 +57,12 @@ Every layout figure is from the sign-off command in run r13 (commit
 | ECO size | at most 3% of instances added or resized | | 468 added, 129 resized, 182 removed: 1.09% of 55,009 (goal `eco_changed_pct`) |
 
 The SRAM timing rests on the macro's typical-only view with a 10% derate,
-so every path through an SRAM is an estimate. The flow's final stage reads
-setup +121.6 ps at FF on the original, where sign-off reads +410.9 ps; the
-path behind the flow's figure was not read.
+so every path through an SRAM is an estimate. The worst setup path at FF is
+`rst_n` to `upd_ready`, the block's one port-to-port path, at +121.6 ps in
+both the flow's final stage and sign-off (`setup_slack_func_FF_ns`).
+Sign-off lists it under `output_setup/func/FF`; its `setup/func/FF` item,
++410.9 ps, counts paths to registers, clock gates and SRAMs only. Earlier
+records gave +410.9 ps as the FF setup WNS (runs/r14).
 
 ## Tools
 
@@ -68,7 +76,7 @@ replaces or repeats a check of `signoff`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of the original and of the patched copy, the ECO except-list check on its bad case, the flow through global placement with its gates, the layout checker and its bad cases, and the early sign-off check |
+| `make ci` | the test command: sign-off function checks of the original and of the patched copy, the ECO except-list, wire and path checks on their bad cases, the flow through global placement with its gates, the layout checker and its bad cases, and the early sign-off check |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving its database under `build/flow/` |
 | `make check`, `make check-bad` | the floorplan and scan checker, and the cases under `tests/cases/` on which it must fail |
@@ -77,7 +85,11 @@ replaces or repeats a check of `signoff`.
 | `make signoff` | `make signoff-original` (the sign-off command on the final layout, then the layout checker, the clock report, the scan shift simulation and the four-state reset simulation), then `make signoff-eco` (the same on the ECO database, in the patched copy) |
 | `make scan-sim`, `make xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on its case |
 | `make eco-bench` | the ECO's patches applied to a copy, and the sign-off command's bench, coverage and mutants run on it (also in `make ci`) |
-| `make eco-synth`, `make eco`, `make eco-repair`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database, then, in a second session, every wire destroyed, setup, slew and hold repaired on placement and global-route parasitics with every unchanged cell locked, and the block routed in detail; `eco-repair` runs the route stage's threshold-voltage repair on it twice, and `eco-final` streams the result and checks the 3% bound and that the ECO's sign-off configuration lists the removed and moved start cells |
+| `make eco-synth`, `make eco`, `make eco-repair`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database; then, in a second session, setup, slew and hold repaired on placement and global-route parasitics with every cell and net outside the cones and their neighbours held, and only the touched nets' wires destroyed; in a third session those nets routed in detail with every other wire kept. `eco-repair` runs the route stage's threshold-voltage repair on the cells open to the ECO until a pass changes nothing, and `eco-final` streams the result, checks the 3% bound, the except list and, by `eco/wire_check.py`, that no untouched net's wires changed |
+| `make eco-null` | the routed original taken up in a fresh session and routed again with nothing changed; it must end with no router marker and every wire unchanged |
+| `make eco-paths` | the ten worst paths of each check that pass through no changed cell or touched net, timed on the original and on the ECO; each must keep its slack to 0.1 ps |
+| `make eco-wires-bad`, `make eco-paths-bad` | the wire check and the path compare seen failing on their cases under `tests/cases/eco/` (in `make ci`) |
+| `make pictures` | the placed cells by unit with the SRAMs outlined; with `PICTURE_BASE`, the cells added or resized against that database are marked |
 | `make eco-except`, `make eco-except-bad` | writes the removed and moved start cells into `signoff/tage_eco.toml` (`eco/frozen_except.py`); shows that check failing on a stale list (in `make ci`) |
 | `make views`, `make views-eco` | hand-off views of the original and the ECO database: GDS, abstract LEF, Liberty at the slow and the fast corner, netlist, SPEF, SDC for each mode (built, never committed) |
 | `make formal` | the proof that the surviving mutant is equivalent |
@@ -155,31 +167,45 @@ Closed:
 - Hand-off views: `make views` built all nine views of the original in
   run r12 and `make views-eco` those of the signed-off ECO database in run
   r13, and each read the LEF and both Liberty models back.
+- The cause of the failed incremental route (runs/r14): a fresh session
+  took the clock nets' pin vias, laid under the default rule, for vias of
+  the wider clock rule, read 1,193 spacing markers to the rails, and wrote
+  all 376 clock nets again. The ECO's detailed route now detaches the
+  rules, keeps each clock wire aside and puts it back, and fixes every
+  kept wire. `make eco-null` ends with no marker and all 55,532 nets'
+  wires unchanged.
+- Findings on release 1.0 (runs/r14): the FF setup figure (F1), the
+  layout pictures (F2), and the procedures written twice (F3).
+- The SLVT moves of release 1.0's ECO: the resizer's threshold-voltage
+  list ignores `set_dont_use` once it has looked at an SLVT cell of the
+  same kind. The ECO's setup repair runs without that move.
+- The repair stage's second pass: `route_repair.tcl` takes the setup
+  misses again after its hold rounds, in passes, until a pass leaves none
+  or changes nothing (the original's repair gave the same 31 swaps and a
+  byte-identical database); `eco-repair` runs passes until one changes
+  nothing.
 
 Open:
 
-- Detailed routing after routing redoes every net from the guides. The
-  incremental detailed route, which keeps the unchanged wires, read about
-  1,200 violations on them in a fresh session and stopped on DRT-1231; the
-  cause was not found (runs/r12). Routing every net again moved the
-  original's paths too: the ECO read -57.4 ps of setup before its repair
-  stage (runs/r13).
-- No single `make signoff` has run from an empty build folder. One at
-  50ea062 rebuilt synthesis to the clock tree and was stopped in detailed
-  routing by the out-of-memory killer, when other runs shared the machine.
-  `make signoff-original` then finished it in the same clone: every
-  database equals the clean clone's byte for byte, and sign-off gives
-  SIGNOFF PASS (runs/r13). The ECO has not been rebuilt from an empty
-  folder.
-- Register skew is 107.3 ps at SS (113.0 ps on the ECO); the tree changes estimated in
-  runs/r10_review were not built.
+- Release 1.1: the ECO's detailed route, with every untouched wire fixed,
+  stops in its third pass on DRT-1231 at the scan input of
+  `g_table[2].u_tile.u_buffer.entry_valid[2]`, the pin on which r11 and
+  r12 stopped. No new or changed cell lies within 4 um of that flop, and
+  pin access gives that scan input a preferred access point, so the
+  cause lies in how the router's third pass reaches that one pin. Three
+  changes aimed at it did not help (runs/r14); the item stands in
+  `signoff/pending`. Until it is
+  fixed, `make eco-final` and `make signoff` fail on the ECO, and the ECO
+  repair loop, the wire check on a real ECO and the unchanged-path report
+  have run only on their cases and on release 1.0's database.
+- No `make signoff` of both databases from an empty build folder has run
+  on this machine.
+- Register skew is 107.3 ps at SS (113.0 ps on the ECO); the tree changes
+  estimated in runs/r10_review were not built.
 - The per-layer global-route adjustments did not shorten detailed routing
   and should go back to a flat 0.25 at the next route from the tree
   (runs/r11); the r12 layout still uses them, since its route was kept.
-- Code written twice: the supply-pin connection, the DRT-1231 retry, the
-  locked legalisation and the hold pass stand in both the ECO stage and the
-  route or repair scripts. Merging them edits files that the signed-off
-  original's stages hash, so it waits for the next full route.
-- In the ECO's route phase, `set_dont_use` on SLVT did not stop the
-  resizer's threshold-voltage moves (13 of its 32 resized cells went to
-  SLVT); the block's SLVT share is 17.6% against 25% (runs/r13).
+- The route stage (`flow/scripts/route.tcl`) keeps its own hold pass and
+  runs the resizer's threshold-voltage move under `set_dont_use` of SLVT
+  (one cell went to SLVT in r12). Both wait for the next route of the
+  original, since that stage hashes the file.
