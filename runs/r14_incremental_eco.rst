@@ -247,7 +247,19 @@ What was not run
   removed nets not listed as touched) and on its cases; the path compare
   ran on release 1.0's ECO database (fail: 29 of 30 unchanged paths moved
   by more than 0.1 ps, as every wire was laid again) and on its cases.
-- The sign-off command was not run in this record; release 1.0's verdicts
-  stand for both databases. The original's databases are byte-identical
-  to release 1.0's.
+- The sign-off command ran on the original only. ``make
+  signoff-original`` in the clean clone at c88dea8 (route-repair run again
+  for its changed scripts, byte-identical result, final stage kept):
+
+  .. code-block:: text
+
+     SIGNOFF PASS tage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     PASS vt: SLVT 17.3% of 55009 cells (at most 25%), LVT 32.6%, RVT 50.1%
+     PASS port_skew: 204 port registers, worst g_table[4].u_tile.u4_word[28]$_DFF_P_ at 41.1 ps from the mean arrival (limit 58.8)
+     xcheck netlist: PASS, no unknown control output and no unknown response in a valid cycle
+
+  Setup +4.0 ps at SS and +121.6 ps at FF, hold +1.1 ps at FF (+1.4 ps in
+  shift) and +3.9 ps at SS, IR drop 2.08%, power 65.7 mW: release 1.0's
+  figures. The scan shift simulation passed on all 32 chains. Release
+  1.0's ECO verdict stands for ``tage_eco``.
 - No ``make signoff`` from an empty build folder ran here.

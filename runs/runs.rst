@@ -200,8 +200,8 @@ detailed routing, which the runs from r07 on reached.
      - 0 router markers, DRC and LVS pass
 
    * - :doc:`r14_incremental_eco`
-     - 41efa37, 76786c0
-     - null ECO routed with no marker and every wire kept; original's repair and final stage again (byte-identical); ECO route stopped in detailed routing on DRT-1231
+     - 41efa37, 76786c0, c88dea8
+     - null ECO routed with no marker and every wire kept; original's repair stage again (byte-identical) and SIGNOFF PASS at c88dea8; ECO route stopped in detailed routing on DRT-1231
      - 8
      - 55,009 placed; ECO 514 added, 1 resized, 174 removed
      - not recorded
