@@ -40,7 +40,7 @@ Null ECO variant                               Markers     Nets changed   Time
 As in r12 (rules kept)                         1,193       376            14.0 min
 ``-no_pin_access`` (access points of the db)   crash       -              -
 Clock rules detached for the route             0           376            6.0 min
-Detached, each clock wire kept and put back    0           0              6.5 min
+Detached, clock wires put back, wires fixed    0           0              6.5 min
 =============================================  ==========  =============  ========
 
 With ``-no_pin_access`` the router stopped on an assertion in
@@ -54,8 +54,9 @@ Fix (``::eco::detailed_route`` in ``flow/scripts/eco_round.tcl``): the
 rules are detached from their nets for the detailed route and attached
 again after it, and each such net's wire is kept aside as the net's
 global wire and put back, after a check that the router left its shape
-count alone. ``make eco-null`` now runs this null ECO and the wire check
-on every build: 0 markers, every net's wires unchanged.
+count alone; every net that keeps its wires is also fixed for the route
+(below). ``make eco-null``, part of ``make signoff``, runs this null ECO
+and the wire check: 0 markers, every net's wires unchanged.
 
 A second fault showed only once the edit was in. In a fresh session
 ``global_route -start_incremental`` has no state: the router loaded no
@@ -69,7 +70,7 @@ wire.
 
 The r13 fault (new delay cells under swept names, locked off the site
 grid) stays fixed and did not arise here: every legalization ends with
-``check_placement``. DRT-1231 did not occur in any run of this record.
+``check_placement``.
 
 Findings on release 1.0
 -----------------------
@@ -98,14 +99,16 @@ F2, the layout pictures
    without a unit in their name take the unit of the nearest named
    register. With ``PICTURE_BASE`` it marks the cells added and resized
    against that database. ``runs/placed_tage.png`` (267 kB) is the
-   original and ``runs/placed_tage_eco.png`` the ECO of this run.
+   original and ``runs/placed_tage_eco_r13.png`` release 1.0's ECO with
+   its 468 added and 129 resized cells marked; the new ECO's picture
+   waits for its route.
 
 F3, the procedures written twice
    The supply-pin connection, the locked legalization, the hold pass in
    both modes, the change count and the detailed route now live once in
    ``flow/scripts/eco_round.tcl``, used by the ECO stage and the repair
-   stage; the DRT-1231 retry is gone, since its cause did not recur. The
-   make recipe of one repair pass is one function (``repair_pass`` in
+   stage. The DRT-1231 retry is gone: it never cleared the stop in r11
+   and r12, and it rerouted untouched nets. The make recipe of one repair pass is one function (``repair_pass`` in
    ``flow/backend.mk``) used by ``route-repair`` and ``eco-repair``. The
    route stage (``flow/scripts/route.tcl``) keeps its own hold pass and
    its own setup repair with the resizer's threshold-voltage swap, since
@@ -168,20 +171,22 @@ The route phase now holds (do-not-touch) every original cell and net
 outside the ECO's scope: the copied cones, the 32 patched registers, the
 cells that drive the cones' leaf nets, and the loads of those nets, which
 buffering moves. 51,969 cells and 54,903 nets were held, 3,063 cells and
-871 nets open. Four attempts stopped before the detailed route, each on a
-fault that the next one fixed:
+871 nets open. Six attempts stopped before the detailed route:
 
-==========================  =================================================  =====================================================
-Stop                        Cause                                              Change
-==========================  =================================================  =====================================================
-RSZ-3006 in repair_design   a leaf net's load was a held cell                  the loads of open nets are open too
-EST-0005                    no global-route state in a fresh session           every net routed globally afresh after each repair
-RSZ-0074, leaf net          the global router took the stale wires as routes   touched nets lose their wires before each global route
-RSZ-0074, swept scan net    repair_design read a scan net that the sweep left  slew and load repaired on placement parasitics only
-                            with one load as routed to one of two pins
-==========================  =================================================  =====================================================
+============================  ================================================  =======================================================
+Stop                          Cause                                             Change
+============================  ================================================  =======================================================
+RSZ-3006 in repair_design     a leaf net's load was a held cell                 the loads of open nets are open too
+EST-0005                      no global-route state in a fresh session          every net routed globally afresh after each repair
+RSZ-0074 on ``lfsr[1]``'s     stale global route after repair_timing            as above; touched nets lose their wires before each
+output net                                                                      global route, since the router takes wires as routes
+RSZ-0074 on scan net          not found; the sweep had left the net with one    touched nets released from the hold (no change), then
+``_03145_``, three times      of its three loads, and repair_design read its    buffer removal off (no change), then repair_design
+                              fresh route as reaching one of two pins           at global route dropped; slew and load are repaired
+                                                                                on placement parasitics and checked on the extraction
+============================  ================================================  =======================================================
 
-The fifth attempt reached the detailed route (figures of the route
+The seventh attempt reached the detailed route (figures of the route
 phase, whole block on its estimates):
 
 .. code-block:: text
@@ -208,7 +213,9 @@ The detailed route then ran (12 threads, 11.4 min, 25.1 GB):
    [INFO DRT-0199]   Number of violations = 373.
    [ERROR DRT-1231] Pin g_table\[2\].u_tile.u_buffer.entry_valid\[2\]$_SDFF_PN0_/SI does not have access point
 
-This is the pin of r11 and r12, in the same third pass. Its net,
+An earlier run of the same route, before the kept wires were fixed,
+stopped there too after the same two passes. This is the pin of r11 and
+r12, in the same third pass. Its net,
 ``g_table[2].u_tile.u_buffer.older[14]``, is not touched and was fixed
 for the route; no new, resized or moved cell lies within 4 um of the
 flop; and the router's pin access reported no pin without an access
