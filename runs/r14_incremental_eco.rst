@@ -233,8 +233,8 @@ access points of that same session; it stopped at the same pin after the
 same 2,956 and 373 violations. Three changes aimed at the router's access
 to that pin (the kept wires fixed, more access points, the session's own
 pin access) have not fixed it, so the ECO route stands in
-``signoff/pending`` with its best figure, 373 markers after the second
-pass, and the ECO was not repaired, streamed or signed off in this run.
+``signoff/pending`` under ``tage_eco:routing`` with its best figure, 373
+markers after the second pass, and the ECO was not repaired, streamed or signed off in this run.
 A last probe ran ``pin_access`` on the ECO's global-route database and
 read the flop's pins: each of QN, D, SE and SI has one preferred access
 point, before and after. So the message does not mean that pin access
