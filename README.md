@@ -196,9 +196,9 @@ Open:
   pin access gives that scan input a preferred access point, so the
   cause lies in how the router's third pass reaches that one pin. Three
   changes aimed at it did not help (runs/r14); the item stands in
-  `signoff/pending`. Until it is
-  fixed, `make eco-final` and `make signoff` fail on the ECO, and the ECO
-  repair loop, the wire check on a real ECO and the unchanged-path report
+  `signoff/pending` as `tage_eco:routing`. Until it is fixed, `make
+  eco-final` and `make signoff` fail on the ECO. The ECO's repair loop has
+  not run on an ECO, and the wire check and the unchanged-path report
   have run only on their cases and on release 1.0's database.
 - No `make signoff` of both databases from an empty build folder has run
   on this machine.
