@@ -21,11 +21,12 @@ if {$phase ni {edit route detail}} { ::flow::fail "PHASE must be edit, route or 
 # The edit phase copied the cones in with no parasitics on their nets, and
 # read +356 ps of setup at the patched registers where sign-off then read
 # -616.6 ps on the routed ECO of r12: 16 gates deep, with slews up to
-# 310 ps. This phase times the edited block on placement and then on
-# global-route parasitics and repairs setup, slew and hold on both, before
-# any wire is laid. Repair may change only the cones, their registers and
-# the cells that drive their inputs; every other cell and net is held
-# do-not-touch, and only the nets that the change touches lose their wires.
+# 310 ps. This phase repairs slew, load and setup on placement parasitics,
+# then setup and hold on global-route parasitics, before any wire is laid.
+# Repair may change only the cones, their registers, the cells that drive
+# their inputs and the loads of those nets; every other cell and net is
+# held do-not-touch, and only the nets that the change touches lose their
+# wires. The detail phase routes them.
 if {$phase eq "route"} {
     ::flow::load_db $work.edit.odb
     set_thread_count [::flow::env THREADS 12]
@@ -159,10 +160,9 @@ if {$phase eq "route"} {
     # A session that loads a routed database keeps no global-route state,
     # so an incremental route here would leave the new nets without guides
     # (runs/r14). Each repair below is followed by a fresh global route of
-    # every net. The global router passes over a held net, so a touched
-    # net is released and loses its stale wires first; held, a net whose
-    # load had been resized was routed to one of its two pins (RSZ-0074).
-    # Every other net keeps its wires.
+    # every net. The global router takes a net's wires as its route, so a
+    # touched net loses its stale wires first, and is released from the
+    # hold since it is routed again anyway. Every other net keeps its wires.
     set held_nets [dict create]
     foreach net $fenced_nets { dict set held_nets [$net getName] 1 }
     set cleared 0

@@ -179,10 +179,9 @@ proc ::eco::hold_pass {margin} {
 # so each one's wire is kept aside as its global wire and put back.
 proc ::eco::detailed_route {work} {
     # Fix every net that keeps its wires
-    # In r11, r12 and r14 the router's third pass ripped up an untouched net
-    # beside a new wire and stopped on DRT-1231 at the scan input of
-    # g_table[2]'s entry_valid[2], for which its pin access had left no
-    # access point. Fixed, the kept wires are obstacles that no pass moves.
+    # Fixed, the kept wires are obstacles that no repair pass rips up. This
+    # did not cure the DRT-1231 stop at the scan input of g_table[2]'s
+    # entry_valid[2] in the third pass (runs/r14).
     set fixed {}
     foreach net [[::flow::block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] ne "ROUTED"} continue
