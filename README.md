@@ -24,7 +24,7 @@ fixed, and a null ECO on the routed original now routes with no marker
 and every wire unchanged (`make eco-null`). The real ECO's detailed route
 still stops in its third pass on DRT-1231, so at this commit `make
 eco-final`, and with it `make signoff`, fails on the ECO. `make
-signoff-original` at c88dea8 gives SIGNOFF PASS for `tage` with the
+signoff-original` at c88dea8 (run r14) gives SIGNOFF PASS for `tage` with the
 project's own checks passing, on databases byte-identical to release
 1.0's. The ECO figures below are release 1.0's.
 
