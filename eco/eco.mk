@@ -58,6 +58,12 @@ eco-null:
 	    | tee $(ECO_NULL)/tage_null.wire_check.txt; exit $${PIPESTATUS[0]}
 
 # Copy the changed cones into the routed database and route them
+# The detail phase holds every kept wire fixed. Where the router leaves
+# markers on held nets, their wires are destroyed and the phase runs again
+# in a fresh session, at most ECO_ROUTE_ATTEMPTS times; the nets so
+# released are listed in ECO_RELEASE and counted apart by the wire check.
+ECO_RELEASE        := $(ECO_PD)/tage_eco.release.txt
+ECO_ROUTE_ATTEMPTS ?= 4
 eco: eco-synth
 	@for file in $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_BASE_NETLIST); do \
 	    [[ -f $$file ]] || { echo "eco: $$file is missing (make final builds it)"; exit 1; }; done
@@ -71,13 +77,21 @@ eco: eco-synth
 	@$(STAGE) eco $(ECO_STAMPS)/eco $(ECO_DB) "$(TOOLS_KEY) THREADS=$(ECO_THREADS)" \
 	    $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_CONES) constraints/func.sdc $(COMMON_TCL) \
 	    eco/eco_stage.tcl $(SCRIPTS)/eco_round.tcl $(SCRIPTS)/hold.tcl -- \
-	    bash -c 'rm -f $(ECO_DB) && for phase in edit route detail; do \
+	    bash -c 'rm -f $(ECO_DB) $(ECO_RELEASE) $(ECO_PD)/tage_eco_detail.*.log && for phase in edit route detail; do \
+	        for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	        $(OR_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_DB) SPEF=$(ECO_BASE_SPEF) PHASE=$$phase \
 	        CONES=$(ECO_CONES) SDC=constraints/func.sdc REPORT=$(ECO_PD)/tage_eco.rpt LOG=$(ECO_PD)/tage_eco_$$phase.log \
 	        TIMING=$(ECO_PD)/tage_eco_timing.rpt THREADS=$(ECO_THREADS) \
 	        $(TIMED) -o $(ECO_PD)/tage_eco_$$phase.time \
-	        $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/eco_stage.tcl > $(ECO_PD)/tage_eco_$$phase.log 2>&1 \
-	        || { tail -40 $(ECO_PD)/tage_eco_$$phase.log; echo "failed: see $(ECO_PD)/tage_eco_$$phase.log"; exit 1; }; done'
+	        $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/eco_stage.tcl > $(ECO_PD)/tage_eco_$$phase.log 2>&1; \
+	        status=$$?; \
+	        if [[ $$status == 3 && $$phase == detail && $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ]]; then \
+	            cp $(ECO_PD)/tage_eco_detail.log $(ECO_PD)/tage_eco_detail.$$attempt.log; \
+	            cat $(ECO_PD)/tage_eco.blocking.txt >> $(ECO_RELEASE) && sort -u -o $(ECO_RELEASE) $(ECO_RELEASE); \
+	            echo "eco: detail attempt $$attempt left markers on $$(wc -l < $(ECO_PD)/tage_eco.blocking.txt) held nets; $$(wc -l < $(ECO_RELEASE)) released for attempt $$((attempt + 1))"; \
+	            continue; fi; \
+	        [[ $$status == 0 ]] || { tail -40 $(ECO_PD)/tage_eco_$$phase.log; echo "failed: see $(ECO_PD)/tage_eco_$$phase.log"; exit 1; }; \
+	        break; done; done'
 	@cat $(ECO_PD)/tage_eco.rpt
 
 # Repair the routed ECO by threshold-voltage swaps inside its scope
@@ -125,8 +139,9 @@ eco-final: eco-repair
 	    || { echo "eco-final: run 'make eco-except' and commit signoff/tage_eco.toml"; exit 1; }
 	@cat $(ECO_PD)/tage_eco.touched.txt $$(ls $(ECO_PD)/tage_eco_repair*.touched.txt 2>/dev/null) \
 	    | sort -u > $(ECO_FINAL)/tage_eco.touched.txt
+	@touch $(ECO_RELEASE)
 	@python3 eco/wire_check.py $(ECO_BASE_DEF) $(ECO_FINAL)/tage_eco.def --touched $(ECO_FINAL)/tage_eco.touched.txt \
-	    --report $(ECO_FINAL)/tage_eco.wires.txt | tee $(ECO_FINAL)/tage_eco.wire_check.txt; exit $${PIPESTATUS[0]}
+	    --released $(ECO_RELEASE) --report $(ECO_FINAL)/tage_eco.wires.txt | tee $(ECO_FINAL)/tage_eco.wire_check.txt; exit $${PIPESTATUS[0]}
 
 # The wire check seen failing on an untouched net that moved
 ECO_WIRE_CASES := tests/cases/eco/wires
@@ -135,7 +150,13 @@ eco-wires-bad:
 	    --touched $(ECO_WIRE_CASES)/touched.txt; then echo "eco-wires-bad: the check passed on a moved wire"; exit 1; fi
 	@python3 eco/wire_check.py $(ECO_WIRE_CASES)/original.def $(ECO_WIRE_CASES)/eco_good.def \
 	    --touched $(ECO_WIRE_CASES)/touched.txt
-	@echo "eco-wires-bad: the check failed on the moved wire and passed on the good case"
+	@python3 eco/wire_check.py $(ECO_WIRE_CASES)/original.def $(ECO_WIRE_CASES)/eco_bad.def \
+	    --touched $(ECO_WIRE_CASES)/touched.txt --released $(ECO_WIRE_CASES)/released.txt \
+	    | tee /dev/stderr | grep -q "released_rerouted *1$$"
+	@if python3 eco/wire_check.py $(ECO_WIRE_CASES)/original.def $(ECO_WIRE_CASES)/eco_good.def \
+	    --touched $(ECO_WIRE_CASES)/touched.txt --released $(ECO_WIRE_CASES)/released_unknown.txt; then \
+	    echo "eco-wires-bad: the check passed with an unknown released net"; exit 1; fi
+	@echo "eco-wires-bad: the check failed on the moved wire and on an unknown released net, and passed on the good case and on the moved wire released"
 
 # The except check seen failing on a stale list and passing on a current one
 eco-except-bad:

@@ -217,9 +217,15 @@ if {$phase eq "route"} {
     set fh [open $work.removed.txt w]
     foreach name [lsort [concat $removed $moved]] { puts $fh [string map {\\ ""} $name] }
     close $fh
+    # A net of the original that the edit removed counts as touched too
     set touched [::eco::touched_nets $placed $wiring]
+    set gone {}
+    foreach name [dict keys $wiring] {
+        if {[$block findNet $name] eq "NULL"} { lappend gone $name }
+    }
     set fh [open $work.touched.txt w]
     foreach net $touched { puts $fh [$net getName] }
+    foreach name $gone { puts $fh $name }
     close $fh
     foreach net $touched {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
@@ -230,13 +236,14 @@ if {$phase eq "route"} {
     dict set fig eco_cells_resized [llength $resized]
     dict set fig eco_cells_removed [llength $removed]
     dict set fig eco_cells_moved [llength $moved]
-    dict set fig eco_nets_touched [llength $touched]
+    dict set fig eco_nets_touched [expr {[llength $touched] + [llength $gone]}]
+    dict set fig eco_nets_removed [llength $gone]
     set ruled 0
     foreach net $touched {
         if {[$net getNonDefaultRule] ne "NULL"} { incr ruled }
     }
     dict set fig eco_nets_touched_with_clock_rule $ruled
-    puts "eco: [llength $new] cells added, [llength $resized] resized, [llength $removed] removed, [llength $moved] moved, [llength $touched] nets touched"
+    puts "eco: [llength $new] cells added, [llength $resized] resized, [llength $removed] removed, [llength $moved] moved, [llength $touched] nets touched and [llength $gone] removed"
 
     # Write the cells that the repair stage may change
     set fh [open $work.scope.txt w]
@@ -274,7 +281,22 @@ if {$phase eq "detail"} {
     set fh [open $work.route_figures]
     set fig [string trim [read $fh]]
     close $fh
+    # Kept nets that an earlier attempt's markers named lose their wires
+    # and are routed again with the touched nets (eco/eco.mk).
+    set released 0
+    if {[file exists $work.release.txt]} {
+        set fh [open $work.release.txt]
+        foreach name [split [read $fh] "\n"] {
+            if {$name eq ""} continue
+            set net [[::flow::block] findNet $name]
+            if {$net eq "NULL"} { ::flow::fail "release list names $name, which is not in the block" }
+            incr released [::eco::destroy_wires [list $net]]
+        }
+        close $fh
+    }
+    dict set fig eco_nets_released $released
     dict set fig eco_drc_markers [::eco::detailed_route $work]
+    dict set fig eco_held_wires_put_back $::eco::wires_put_back
     ::flow::fill_rows
     global_connect
     dict set fig supply_pins_connected [::eco::connect_supply_pins]

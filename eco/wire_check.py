@@ -101,6 +101,8 @@ def main():
     parser.add_argument("original", help="DEF of the original routed block")
     parser.add_argument("eco", help="DEF of the ECO's routed block")
     parser.add_argument("--touched", required=True, help="nets that the ECO touched, one a line")
+    parser.add_argument("--released", help="untouched nets whose wires the route destroyed to clear "
+                        "router markers, one a line; counted apart")
     parser.add_argument("--report", help="list of nets by class")
     args = parser.parse_args()
 
@@ -109,12 +111,20 @@ def main():
     print(f"wire_check: reading {args.eco}")
     after = read_nets(args.eco)
     touched = read_names(args.touched)
+    released = read_names(args.released) - touched if args.released else set()
 
     classes = {"rerouted": [], "kept": [], "touched_kept": [], "new": [], "removed": [],
+               "released_rerouted": [], "released_kept": [],
                "untouched_changed": [], "untouched_new": [], "untouched_removed": [],
                "pins_changed_untouched": []}
     for name in sorted(set(before) | set(after)):
         is_touched = name in touched
+        if name in released and name in before and name in after:
+            if before[name]["pins"] != after[name]["pins"]:
+                classes["pins_changed_untouched"].append(name)
+            same = before[name]["wire"] == after[name]["wire"]
+            classes["released_kept" if same else "released_rerouted"].append(name)
+            continue
         if name not in before:
             classes["new" if is_touched else "untouched_new"].append(name)
             continue
@@ -131,8 +141,9 @@ def main():
         else:
             classes["untouched_changed"].append(name)
 
-    unknown = touched - set(before) - set(after)
-    print(f"wire_check: {len(before)} nets before, {len(after)} after, {len(touched)} touched")
+    unknown = (touched | released) - set(before) - set(after)
+    print(f"wire_check: {len(before)} nets before, {len(after)} after, {len(touched)} touched, "
+          f"{len(released)} released")
     for key, names in classes.items():
         print(f"wire_check: {key:24s} {len(names)}")
     if args.report:
@@ -142,7 +153,10 @@ def main():
                     handle.write(f"{key} {name}\n")
     failures = []
     if unknown:
-        failures.append(f"{len(unknown)} touched nets are in neither DEF, such as {sorted(unknown)[0]}")
+        failures.append(f"{len(unknown)} touched or released nets are in neither DEF, such as {sorted(unknown)[0]}")
+    lost = [name for name in released if name in before and name not in after]
+    if lost:
+        failures.append(f"{len(lost)} released nets are gone, such as {sorted(lost)[0]}")
     for key in ("untouched_changed", "untouched_new", "untouched_removed", "pins_changed_untouched"):
         if classes[key]:
             failures.append(f"{len(classes[key])} {key.replace('_', ' ')} nets, such as {classes[key][0]}")
@@ -150,7 +164,10 @@ def main():
         for failure in failures:
             print(f"wire_check: FAIL {failure}")
         return 1
-    print("wire_check: PASS every untouched net keeps its wires")
+    if released:
+        print(f"wire_check: PASS every untouched net keeps its wires but the {len(released)} released")
+    else:
+        print("wire_check: PASS every untouched net keeps its wires")
     return 0
 
 

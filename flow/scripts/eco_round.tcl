@@ -167,64 +167,232 @@ proc ::eco::hold_pass {margin} {
     return [list [expr {$added + $shift_added}] [expr {$left + $shift_left}]]
 }
 
-# Routes the unrouted nets in detail and fails on any marker left
-# The router keeps every net that has wires through its first passes and
-# routes only those without; its report is written after each pass.
-# The clock nets' non-default rules are detached for the route. A session
-# that reads a routed database takes the pin vias that the first route laid
-# under the default rule (TAPER) for vias of the wider rule: on the original
-# it read 1,193 spacing markers from those vias to the rails on M1 and M2
-# that its repair passes never cleared (runs/r14). The router also writes
-# every such net again, with the same shapes but without its TAPER marks,
-# so each one's wire is kept aside as its global wire and put back.
-proc ::eco::detailed_route {work} {
-    # Fix every net that keeps its wires
-    # Fixed, the kept wires are obstacles that no repair pass rips up. This
-    # did not cure the DRT-1231 stop at the scan input of g_table[2]'s
-    # entry_valid[2] in the third pass (runs/r14).
-    set fixed {}
-    foreach net [[::flow::block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] ne "ROUTED"} continue
-        $net setWireType FIXED
-        lappend fixed $net
-    }
-
-    set rules {}
-    set kept {}
-    foreach net [[::flow::block] getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL"} continue
-        lappend rules $net $rule
-        $net setNonDefaultRule NULL
-        if {[$net getWire] ne "NULL" && [$net getGlobalWire] eq "NULL"} {
-            [odb::dbWire_create $net 1] append [$net getWire]
-            lappend kept $net
-        }
-    }
-    if {[catch {::detailed_route -output_drc $work.drc.rpt -verbose 1 -drc_report_iter_step 1} message]} {
-        ::flow::fail "detailed route stopped: $message"
-    }
-    foreach {net rule} $rules { $net setNonDefaultRule $rule }
-    foreach net $fixed { $net setWireType ROUTED }
-
-    # Put the clock wires back
-    # A wire whose shape count changed was routed again, which the stage
-    # reports rather than undoes.
-    foreach net $kept {
-        set copy [$net getGlobalWire]
+# Holds the wires of the given nets as special wiring
+# The detailed router reads a special net's wiring as fixed shapes and never
+# routes, repairs or takes up access to its pins; it reads only the special
+# wiring, not the net's own wire. Each segment, patch and via of the wire
+# becomes a box of the same size and place, and a copy of the wire is kept
+# for release_wires. The nets' global-route guides are cleared. Returns the
+# list of nets held.
+proc ::eco::hold_wires {nets} {
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set decoder [odb::dbWireDecoder]
+    set held {}
+    foreach net $nets {
         set wire [$net getWire]
-        if {$wire eq "NULL" || [$wire count] != [$copy count]} {
-            ::flow::fail "the router changed the wires of [$net getName]"
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $item]} {
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    lassign [$shape getViaXY] x y
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                } else {
+                    hold_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                }
+            }
         }
-        odb::dbWire_destroy $wire
-        [odb::dbWire_create $net] append $copy
+        # Patches (RECT) are not path shapes. The decoder gives each one's
+        # place and layer; its offsets are the four values stored from its
+        # opcode on (code 14 in the low five bits).
+        set rects {}
+        for {set i 0} {$i < [$wire length]} {incr i} {
+            if {([$wire getOpcode $i] & 31) == 14} {
+                lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                    [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+            }
+        }
+        $decoder begin $wire
+        set layer NULL
+        set point {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+                set layer [$decoder getLayer]
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+                set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            } elseif {$op == $odb::dbWireDecoder_VIA} {
+                set via [$decoder getVia]
+                set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            } elseif {$op == $odb::dbWireDecoder_RECT} {
+                lassign $point x y
+                if {![llength $rects]} { ::flow::fail "[$net getName]: a patch without offsets" }
+                set rects [lassign $rects offsets]
+                lassign $offsets x1 y1 x2 y2
+                hold_box $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+            }
+        }
+        if {[llength $rects]} { ::flow::fail "[$net getName]: [llength $rects] patches not placed" }
+        # A copy of the wire, kept as the net's global wire, to put back
+        if {[$net getGlobalWire] ne "NULL"} { ::flow::fail "[$net getName] already has a global wire" }
+        [odb::dbWire_create $net 1] append $wire
+        # The router takes a special net's guides for a route to connect and
+        # stops on them (DRT-0218), so the session's guides go.
+        $net clearGuides
+        $net setSpecial
+        lappend held $net
+    }
+    return $held
+}
+
+# One box of held wiring, laid along its longer side
+proc ::eco::hold_box {swire layer x1 y1 x2 y2} {
+    set dx [expr {$x2 - $x1}]
+    set dy [expr {$y2 - $y1}]
+    if {$dx > $dy || ($dx == $dy && [$layer getDirection] eq "HORIZONTAL")} {
+        set direction $odb::dbSBox_HORIZONTAL
+    } else {
+        set direction $odb::dbSBox_VERTICAL
+    }
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction 0
+}
+
+# Releases held nets: their special wiring goes and their own wire stays
+# The router never routes a special net, but its writer leaves every held
+# net without its own wire (all 55,078 in runs/r15). Each wire that is gone
+# or differs is replaced by its copy, and the stage fails if the copy does
+# not read back as the wire that was held. Returns how many wires were put
+# back.
+proc ::eco::release_wires {held digests} {
+    set restored 0
+    foreach net $held digest $digests {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        set copy [$net getGlobalWire]
+        if {[wire_digest $net] ne $digest} {
+            if {$restored == 0} {
+                set wire [$net getWire]
+                puts "eco: [$net getName] came back with [expr {$wire eq "NULL" ? 0 : [$wire length]}] wire codes of [$copy length]"
+            }
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            [odb::dbWire_create $net] append $copy
+            incr restored
+            if {[wire_digest $net] ne $digest} {
+                ::flow::fail "the wire of [$net getName] could not be put back as it was held"
+            }
+        }
         odb::dbWire_destroy $copy
     }
+    puts "eco: [llength $held] held nets released, $restored wires put back from their copies"
+    return $restored
+}
+
+# A net's wire as text: every opcode with its data
+proc ::eco::wire_digest {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "" }
+    set text {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        append text [$wire getOpcode $i] : [$wire getData $i] " "
+    }
+    return $text
+}
+
+# Routes the unrouted nets in detail and fails on any marker left
+# Every net that keeps its wires is held as special wiring for the route
+# (hold_wires), so the router routes only the nets without wires and meets
+# the kept wires as fixed shapes. Read as ordinary wiring, the kept wires
+# broke the route twice (runs/r14, r15). The pin vias that the first route
+# laid under the clock nets' default rule (TAPER) read as vias of the wider
+# rule in a fresh session: 1,193 spacing markers to the rails on M1 and M2
+# on the original. And the third repair pass stopped on DRT-1231 at a scan
+# input whose kept wire meets the pin on its M2 shape, away from the access
+# point that the session computed: a worker took the wire's end at the pin
+# but not the access point, which lay just outside its box.
+# The stored access points are cleared first (clear_pin_access).
+# The router runs at most ECO_ROUTE_PASSES passes (20 unless set). When
+# markers are left, the held nets that they name are written to
+# $work.blocking.txt and the session ends with code 3, so that a caller can
+# route again with those nets' wires destroyed; with no held net named it
+# fails outright. The report is written after each pass.
+proc ::eco::detailed_route {work} {
+    set nets {}
+    foreach net [[::flow::block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend nets $net }
+    }
+    set digests {}
+    foreach net $nets { lappend digests [wire_digest $net] }
+    set held [hold_wires $nets]
+    puts "eco: [llength $held] nets held as special wiring for the detailed route"
+    clear_pin_access
+    set passes [::flow::env ECO_ROUTE_PASSES 20]
+    file delete $work.blocking.txt
+    if {[catch {::detailed_route -output_drc $work.drc.rpt -verbose 1 -drc_report_iter_step 1 \
+            -droute_end_iter $passes} message]} {
+        ::flow::fail "detailed route stopped: $message"
+    }
+    set ::eco::wires_put_back [release_wires $held $digests]
     set markers [::flow::router_markers $work.drc.rpt]
     if {$markers > 0} {
-        ::flow::fail "$markers router markers left after the ECO route, see $work.drc.rpt"
+        set blocking [marker_nets $work.drc.rpt $held]
+        if {![llength $blocking]} {
+            ::flow::fail "$markers router markers left after the ECO route, none on a held net, see $work.drc.rpt"
+        }
+        set fh [open $work.blocking.txt w]
+        foreach name $blocking { puts $fh $name }
+        close $fh
+        puts stderr "FLOW-FAIL: $markers router markers left after the ECO route, [llength $blocking] held nets named in them ($work.blocking.txt)"
+        exit 3
     }
     return $markers
+}
+
+# Clears the stored access points of every cell
+# The database holds the first route's access points for the cells that it
+# placed, and none for the cells that the ECO added or resized. With such a
+# mixed catalog the router finished its route and then crashed while it
+# wrote its access points back (signal 11 in dbITerm::setAccessPoint, runs/
+# r15). Cleared, every cell's access is computed afresh, as on a placed
+# block; no shape changes.
+proc ::eco::clear_pin_access {} {
+    set block [::flow::block]
+    set slots 0
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+        dict set masters [[$inst getMaster] getName] [$inst getMaster]
+        $inst setPinAccessIdx -1
+    }
+    foreach master [dict values $masters] {
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                for {set slot 0} {$slot < $slots} {incr slot} { $mpin clearPinAccess $slot }
+            }
+        }
+    }
+    set points 0
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+        incr points
+    }
+    puts "eco: access points cleared on [dict size $masters] masters ($slots slots), $points of the block's destroyed"
+}
+
+# Held nets that the router's markers name
+proc ::eco::marker_nets {path held} {
+    set names [dict create]
+    foreach net $held { dict set names [$net getName] 1 }
+    set found [dict create]
+    set fh [open $path]
+    foreach line [split [read $fh] "\n"] {
+        set line [string trim $line]
+        if {![string match "srcs:*" $line]} continue
+        foreach token [lrange [split $line " "] 1 end] {
+            if {[string match net:* $token] && [dict exists $names [string range $token 4 end]]} {
+                dict set found [string range $token 4 end] 1
+            }
+        }
+    }
+    close $fh
+    return [lsort [dict keys $found]]
 }
 
 # Routes every net globally and opens an incremental route
