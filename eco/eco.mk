@@ -94,21 +94,28 @@ eco: eco-synth
 	        break; done; done'
 	@cat $(ECO_PD)/tage_eco.rpt
 
-# Repair the routed ECO by threshold-voltage swaps inside its scope
-# Each pass runs the route stage's repair script on the cells that the
-# route phase left open. Passes go on until one changes nothing and leaves
-# no miss; one that changes nothing with a miss left stops the stage, and
-# so does the last pass allowed.
+# Repair the routed ECO by threshold-voltage swaps on its failing paths
+# Each pass runs the route stage's repair script, which swaps only cells on
+# paths under its margins. Every unchanged path keeps the original's
+# extracted timing, which the original's repair left above those margins,
+# so the paths that it takes all run through a changed cell or net. With
+# ECO_REPAIR_SCOPE set to the route phase's open cells, the swaps stay
+# among them; in r15 that left 41 setup endpoints 34.2 ps short, on paths
+# whose remaining cells lay outside that list, so the default is the
+# failing paths' own cells. Passes go on until one changes nothing and
+# leaves no miss; one that changes nothing with a miss left stops the
+# stage, and so does the last pass allowed.
 ECO_REPAIR_DB     := $(ECO_PD)/tage_eco_repair.odb
 ECO_REPAIR_PASSES ?= 4
+ECO_REPAIR_SCOPE  ?=
 eco-repair: eco
-	@$(STAGE) eco-repair $(ECO_STAMPS)/eco-repair $(ECO_REPAIR_DB) "$(TOOLS_KEY) PASSES=$(ECO_REPAIR_PASSES)" \
+	@$(STAGE) eco-repair $(ECO_STAMPS)/eco-repair $(ECO_REPAIR_DB) "$(TOOLS_KEY) PASSES=$(ECO_REPAIR_PASSES) SCOPE=$(ECO_REPAIR_SCOPE)" \
 	    $(ECO_DB) $(ECO_PD)/tage_eco.scope.txt constraints/func.sdc $(COMMON_TCL) $(SCRIPTS)/route_repair.tcl \
 	    $(SCRIPTS)/hold.tcl $(SCRIPTS)/eco_round.tcl -- \
 	    bash -c 'rm -f $(ECO_REPAIR_DB) $(ECO_PD)/tage_eco_repair*.rpt $(ECO_PD)/tage_eco_repair*.touched.txt && in=$(ECO_DB) && \
 	        for pass in $$(seq $(ECO_REPAIR_PASSES)); do \
 	            out=$(ECO_PD)/tage_eco_repair$$pass.odb; report=$(ECO_PD)/tage_eco_repair$$pass.rpt; \
-	            $(call repair_pass,$$in,$$out,$(ECO_PD)/tage_eco_repair$${pass},SCOPE=$(ECO_PD)/tage_eco.scope.txt); \
+	            $(call repair_pass,$$in,$$out,$(ECO_PD)/tage_eco_repair$${pass},SCOPE=$(ECO_REPAIR_SCOPE)); \
 	            changes=$$(awk "/^(cells_swapped|eco_hold_cells) /{s+=\$$2} END{print s+0}" $$report); \
 	            misses=$$(awk "/^(setup_endpoints_left|eco_slew_violations|eco_capacitance_violations|eco_hold_endpoints) /{s+=\$$2} END{print s+0}" $$report); \
 	            echo "eco-repair: pass $$pass, $$changes changes, $$misses misses left"; \
@@ -117,6 +124,8 @@ eco-repair: eco
 	            in=$$out; done; \
 	        echo "eco-repair: not clean after $(ECO_REPAIR_PASSES) passes"; exit 1'
 	@for report in $(ECO_PD)/tage_eco_repair*.rpt; do echo "eco-repair: $$report"; cat $$report; done
+	@cat $(ECO_PD)/tage_eco_repair*.swaps | awk 'NR == FNR { open[$$1] = 1; next } !($$1 in open) { n++ } END { print "eco-repair: " n + 0 " swaps on cells outside the route phase'"'"'s open cells" }' \
+	    $(ECO_PD)/tage_eco.scope.txt -
 
 # Final views of the ECO, then its size and the frozen layout checked
 # against the original database
