@@ -123,7 +123,7 @@ eco-repair: eco
 	            if [[ $$changes == 0 ]]; then echo "eco-repair: pass $$pass changed nothing and left $$misses misses"; exit 1; fi; \
 	            in=$$out; done; \
 	        echo "eco-repair: not clean after $(ECO_REPAIR_PASSES) passes"; exit 1'
-	@for report in $(ECO_PD)/tage_eco_repair*.rpt; do echo "eco-repair: $$report"; cat $$report; done
+	@for report in $(ECO_PD)/tage_eco_repair[0-9].rpt; do echo "eco-repair: $$report"; cat $$report; done
 	@cat $(ECO_PD)/tage_eco_repair*.swaps | awk 'NR == FNR { open[$$1] = 1; next } !($$1 in open) { n++ } END { print "eco-repair: " n + 0 " swaps on cells outside the route phase'"'"'s open cells" }' \
 	    $(ECO_PD)/tage_eco.scope.txt -
 
