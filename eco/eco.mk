@@ -23,7 +23,7 @@ ECO_BASE_DEF     ?= $(PD)/6_final.def
 # r12's first ECO, whose detailed route took 89 min at 27.6 GB).
 ECO_THREADS      ?= 12
 
-.PHONY: eco-synth eco-null eco eco-repair eco-final eco-except eco-except-bad eco-wires-bad eco-paths eco-paths-bad eco-verify eco-rehearsal
+.PHONY: eco-synth eco-null eco eco-repair eco-fix eco-final eco-except eco-except-bad eco-wires-bad eco-paths eco-paths-bad eco-verify eco-rehearsal
 
 # Synthesize a patched copy of the committed tree
 eco-synth:
@@ -127,13 +127,28 @@ eco-repair: eco
 	@cat $(ECO_PD)/tage_eco_repair*.swaps | awk 'NR == FNR { open[$$1] = 1; next } !($$1 in open) { n++ } END { print "eco-repair: " n + 0 " swaps on cells outside the route phase'"'"'s open cells" }' \
 	    $(ECO_PD)/tage_eco.scope.txt -
 
+# Late fix on the repaired ECO: the nets in ECO_FIX_NETS, which sign-off's
+# routing check named, lose their wires and are routed again with every
+# other wire held (eco/drc_fix.tcl). They count as released nets in the
+# wire check.
+ECO_FIX_NETS := eco/drc_fix_nets.txt
+ECO_FIX_DB   := $(ECO_PD)/tage_eco_fix.odb
+eco-fix: eco-repair
+	@$(STAGE) eco-fix $(ECO_STAMPS)/eco-fix $(ECO_FIX_DB) "$(TOOLS_KEY) THREADS=$(ECO_THREADS)" \
+	    $(ECO_REPAIR_DB) $(ECO_FIX_NETS) $(COMMON_TCL) eco/drc_fix.tcl $(SCRIPTS)/eco_round.tcl -- \
+	    bash -c '$(OR_ENV) IN_DB=$(ECO_REPAIR_DB) OUT_DB=$(ECO_FIX_DB) REPORT=$(ECO_PD)/tage_eco_fix.rpt \
+	        NETS=$(ECO_FIX_NETS) THREADS=$(ECO_THREADS) $(TIMED) -o $(ECO_PD)/tage_eco_fix.time \
+	        $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/drc_fix.tcl > $(ECO_PD)/tage_eco_fix.log 2>&1 \
+	        || { tail -40 $(ECO_PD)/tage_eco_fix.log; echo "failed: see $(ECO_PD)/tage_eco_fix.log"; exit 1; }'
+	@cat $(ECO_PD)/tage_eco_fix.rpt
+
 # Final views of the ECO, then its size and the frozen layout checked
 # against the original database
-eco-final: eco-repair
+eco-final: eco-fix
 	@mkdir -p $(ECO_FINAL)
 	@$(STAGE) eco-final $(ECO_STAMPS)/eco-final $(ECO_GDS) "$(TOOLS_KEY) $(shell klayout -v 2>/dev/null)" \
-	    $(ECO_REPAIR_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
-	    bash -c '$(OR_ENV) IN_DB=$(ECO_REPAIR_DB) OUT_DB=$(ECO_FINAL)/tage_eco.odb REPORT=$(ECO_FINAL)/tage_eco.rpt \
+	    $(ECO_FIX_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
+	    bash -c '$(OR_ENV) IN_DB=$(ECO_FIX_DB) OUT_DB=$(ECO_FINAL)/tage_eco.odb REPORT=$(ECO_FINAL)/tage_eco.rpt \
 	        TIMING=$(ECO_FINAL)/tage_eco_timing.rpt SDC=constraints/func.sdc \
 	        $(TIMED) -o $(ECO_FINAL)/tage_eco.time $(call run_or,$(SCRIPTS)/finish.tcl,$(ECO_FINAL)/tage_eco.log)'
 	@cat $(ECO_FINAL)/tage_eco.rpt
@@ -149,8 +164,9 @@ eco-final: eco-repair
 	@cat $(ECO_PD)/tage_eco.touched.txt $$(ls $(ECO_PD)/tage_eco_repair*.touched.txt 2>/dev/null) \
 	    | sort -u > $(ECO_FINAL)/tage_eco.touched.txt
 	@touch $(ECO_RELEASE)
+	@{ cat $(ECO_RELEASE); grep -v '^#' $(ECO_FIX_NETS); } | sort -u > $(ECO_FINAL)/tage_eco.released.txt
 	@python3 eco/wire_check.py $(ECO_BASE_DEF) $(ECO_FINAL)/tage_eco.def --touched $(ECO_FINAL)/tage_eco.touched.txt \
-	    --released $(ECO_RELEASE) --report $(ECO_FINAL)/tage_eco.wires.txt | tee $(ECO_FINAL)/tage_eco.wire_check.txt; exit $${PIPESTATUS[0]}
+	    --released $(ECO_FINAL)/tage_eco.released.txt --report $(ECO_FINAL)/tage_eco.wires.txt | tee $(ECO_FINAL)/tage_eco.wire_check.txt; exit $${PIPESTATUS[0]}
 
 # The wire check seen failing on an untouched net that moved
 ECO_WIRE_CASES := tests/cases/eco/wires
