@@ -106,3 +106,104 @@ the ECO's):
 The 174 removed nets are those of the 174 cells that the sweep removed;
 the route phase listed only nets that still exist as touched. It now
 lists the removed nets too, as the definition of a touched net requires.
+
+The full ECO in the clean clone
+-------------------------------
+
+``make signoff-eco`` ran in the clean clone at 1b444c7 (route), dcc8893
+(repair) and 697c29b (fix), on the r12 original kept by content hash
+(its final database byte-identical to release 1.0's), at 12 threads for
+the ECO's OpenROAD stages. Edit phase 1.2 min, route phase 3.1 min (every
+net routed globally afresh after each repair, as in r14), detail phase
+about 46 min in three attempts:
+
+==========  ==================  ===========================================  =========================  ==========
+Attempt     Nets released       Markers after each pass                      End                        Route time
+==========  ==================  ===========================================  =========================  ==========
+1           0                   1,216, 343, 349, 178, 125, 93, 77, 61, 61,   68 markers, 36 held nets   23.2 min
+                                45, 45, 43, 43, 43, 43, 42, 145, 77, 68, 68  named
+2           36                  1,366, 440, 322, 78, 37, 29, 6, 6, then 4    4 markers, 1 held net      7.2 min
+                                to the twentieth pass                        (``_26586_``)
+3           37                  1,312, 436, 311, 101, 55, 46, 46, 2, 2, 0    0 markers                  6.8 min
+==========  ==================  ===========================================  =========================  ==========
+
+Each attempt peaked at 12 to 18 GB. The first attempt's passes after
+the twelfth changed nothing that mattered and took about 12 of its 23
+minutes; a lower pass limit would save them, but the limit was not
+changed on this one run.
+
+Route phase (global-route estimates of the whole block) and the detailed
+route's counts, from the stage report:
+
+.. code-block:: text
+
+   before_setup_wns_slow_ps   4.0      (the original on its extraction)
+   before_hold_wns_fast_ps    1.1
+   grt_repaired_setup_wns_slow_ps  -10.9
+   eco_cells_added 514, eco_cells_resized 1, eco_cells_removed 174, eco_cells_moved 1
+   eco_nets_touched 895 (721 that exist, 174 removed), eco_nets_wires_destroyed 207
+   eco_nets_released 37, eco_drc_markers 0, eco_held_wires_put_back 55074
+
+Repair on the extraction
+------------------------
+
+The routed ECO read -113.0 ps of setup at SS on its extraction, against
+-10.9 ps on the route phase's global-route estimate. The worst path runs
+from ``u_engine.enable_mask[7]`` to a table's valid clock gate. On the
+original it reads +14.1 ps: the flop drives ``place3461`` (BUFx4) and one
+other load. The ECO gave the flop new loads, and the route phase's repair
+put three buffers (``rebuffer4027``, ``4026``, ``4086``) ahead of
+``place3461``, now a BUFx12f; the path reaches ``place3459`` 123 ps later
+than on the original, and its tail is unchanged. Why the global-route
+estimate read that chain 100 ps faster than the extraction was not found
+in this run.
+
+``eco-repair`` first ran limited to the route phase's 3,161 open cells
+(``ECO_REPAIR_SCOPE``): four swap passes took setup to -34.2 ps and then
+stopped with 41 endpoints left, since the rest of those paths lies outside
+the list. The stage was stopped there. It now takes by default every
+cell on a path under its margin. An unchanged path keeps the original's
+extraction, which the original's repair left above those margins, so
+every path that it takes runs through a changed cell or net; the cells
+that it swaps can also lie on unchanged paths, which then get faster at
+SS.
+
+========================  ========  =======  ========  =====================================
+Pass                      SS setup  FF hold  Swaps     Other changes
+========================  ========  =======  ========  =====================================
+routed ECO (before)       -113.0    -7.1
+pass 1                    +2.6      -0.8     647       1 hold delay cell, 11 slew buffers
+                                                       (repair_design on wire-load
+                                                       estimates, EST-0027), 23 nets routed
+                                                       to 0 markers
+pass 2                    +4.0      +0.2     6
+pass 3                    +4.0      +0.2     0         stage ends: no change, no miss
+========================  ========  =======  ========  =====================================
+
+(flow's own timer on each pass's extraction, in ps.) 523 of the 653
+swaps are on cells outside the route phase's open cells, so the aim that
+repair stay in the changed cones and the cells beside them is not met
+(listed below). Release 1.0 made 138 swaps.
+
+Sign-off and the late fix
+-------------------------
+
+The first sign-off of the repaired ECO (``signoff run
+signoff/tage_eco.toml`` in the patched copy) passed every check but one:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 651 s
+           fail rules/Corner_Spacing/M3: 1 ... _01975_ and _02457_ at 192.627 71.171 um
+   SIGNOFF OPEN tage_eco (not signed off): 27 passed; open: routing
+   setup_slack_ns=0.003962 hold_slack_ns=0.000678 eco_changed_pct=1.9233
+
+``_01975_`` is a touched net that the ECO routed; ``_02457_`` kept its
+wire. The detailed router had not reported the pair. The fix is a
+scripted stage on the repaired database, ``make eco-fix``
+(``eco/drc_fix.tcl``): the nets listed in ``eco/drc_fix_nets.txt`` lose
+their wires, every net is routed globally again, and the detailed route
+runs with every other wire held, so that the router meets both sides as
+its own routes. A probe of it rerouted both nets to 0 markers in 89 s.
+The final stage now reads the fixed database, and the wire check counts
+the two nets as released.
