@@ -29,12 +29,12 @@ finds the pins that the wire's ends touch inside its box
 points of each such pin that lie inside its box
 (``initNet_term_helper``); with none left it stops on DRT-1231. A worker
 whose box edge falls between x = 152685 and 152757 takes the wire's end
-but not the access point. The third pass shifts the workers' boxes, and
-one of them, around a marker of the new net ``eco_net_368`` 2.4 um away,
-had its edge there. So the stop needs a kept wire that meets its pin away
-from every access point of the session, and a worker edge between the
-two; the first two passes had no such edge at that pin. Fixing the kept
-wires (r14) does not keep a worker from taking them up.
+but not the access point. The third pass shifts the workers' boxes, so
+one of its workers must have had its edge there; that worker was not
+read (r14 found a marker of the new net ``eco_net_368`` 2.4 um away). So
+the stop needs a kept wire that meets its pin away from every access
+point of the session, and a worker edge between the two. Fixing the
+kept wires (r14) does not keep a worker from taking them up.
 
 Attempts
 --------
@@ -45,8 +45,8 @@ Detailed route variant                                    Markers after each pas
 r14: kept wires fixed (wire type)                         2,956, 373                                  DRT-1231     25.1 GB   not reached
 ``older[14]``'s wire destroyed, kept wires fixed          2,959, 364, 268, 20, 6, 6, 0                0 markers    25.2 GB   144 (wire check)
 every kept wire held as special wiring                    DRT-0218 before the first pass              stopped      -         -
-the same, held nets' guides cleared                       1,216, 343, 349, 178 ... 45, 43, 43, 43     43 left      12.1 GB   0
-the same, the 33 held nets named by those 43 released     1,363, 436, 317, 140, 72, 49, 14, 14, 3,    signal 11    12.0 GB   -
+the same, held nets' guides cleared                       1,216, 343, 349, 178 ... 45, 43, 43, 43     43 left      ~12 GB    not checked
+the same, the 33 held nets named by those 43 released     1,363, 436, 317, 140, 72, 49, 14, 14, 3,    signal 11    ~12 GB    -
                                                           3, 3, 0                                     after route
 the same, stored access points cleared                    the same                                    held wires   12.5 GB   -
                                                                                                       lost
@@ -54,16 +54,17 @@ the same, held wires put back from copies                 the same              
 ========================================================  ==========================================  ===========  ========  ========================
 
 Destroying the one net's wire, as a retry on DRT-1231 would, let the
-route finish in 11.8 min, but the router then took up and moved 144
-untouched nets beside the new routes: a fixed wire type does not keep a
-repair worker off a net. The wire check on that database failed on them.
+route finish in 11.8 min, but the wire check on that database found 144
+untouched nets changed, ``older[14]`` among them: the router took up and
+moved kept nets beside the new routes, and a fixed wire type does not
+keep a repair worker off a net.
 
 A special net's wiring is read by the router as fixed shapes, never
 routed or repaired, and its pins are not taken up by any worker. The
 detailed route therefore now holds every net that keeps its wires as
 special wiring (``::eco::hold_wires`` in ``flow/scripts/eco_round.tcl``):
 each segment, patch and via of the net's wire becomes a special box of the
-same size and place (55,078 nets, 1,282,372 boxes in 20 s), the net is
+same size and place (55,110 nets and 1,282,372 boxes in 20 s in a probe), the net is
 marked special, and after the route the marks and boxes go again. Four
 faults came up on the way, each fixed where it arose:
 
@@ -73,8 +74,8 @@ faults came up on the way, each fixed where it arose:
 - With every kept wire fixed, the route left 43 markers (34 shorts, 6
   end-of-line keep-outs, 3 spacings) from the twelfth pass on, unchanged
   through the fourteenth: 42 between a routed net and a held wire, one
-  between a routed net and ``VSS``. These are new pins that the router
-  could not reach past the kept wires. The held nets named in the
+  between a routed net and ``VSS``. They read as new pins that the router
+  could not reach past the kept wires; not every marker was read. The held nets named in the
   markers (33) then lose their wires and are routed again with the touched
   nets, in a fresh session; ``eco/eco.mk`` repeats the detail phase so, at
   most four times, and the wire check counts these released nets apart.
@@ -115,7 +116,7 @@ The full ECO in the clean clone
 (its final database byte-identical to release 1.0's), at 12 threads for
 the ECO's OpenROAD stages. Edit phase 1.2 min, route phase 3.1 min (every
 net routed globally afresh after each repair, as in r14), detail phase
-about 46 min in three attempts:
+42.6 min in three sessions (24.9, 8.9 and 8.8 min), 46.8 min in all:
 
 ==========  ==================  ===========================================  =========================  ==========
 Attempt     Nets released       Markers after each pass                      End                        Route time
@@ -127,10 +128,10 @@ Attempt     Nets released       Markers after each pass                      End
 3           37                  1,312, 436, 311, 101, 55, 46, 46, 2, 2, 0    0 markers                  6.8 min
 ==========  ==================  ===========================================  =========================  ==========
 
-Each attempt peaked at 12 to 18 GB. The first attempt's passes after
-the twelfth changed nothing that mattered and took about 12 of its 23
-minutes; a lower pass limit would save them, but the limit was not
-changed on this one run.
+Each attempt peaked at 12 to 18 GB. After its twelfth pass the first
+attempt's count never fell below 42, and those eight passes took about 12
+of its 23 routing minutes; a lower pass limit would save them, but the
+limit was not changed on the strength of this one run.
 
 Route phase (global-route estimates of the whole block) and the detailed
 route's counts, from the stage report:
@@ -207,3 +208,111 @@ runs with every other wire held, so that the router meets both sides as
 its own routes. A probe of it rerouted both nets to 0 markers in 89 s.
 The final stage now reads the fixed database, and the wire check counts
 the two nets as released.
+
+Sign-off of the ECO
+-------------------
+
+With the fix in, the wire check of the final ECO database against the
+original's:
+
+.. code-block:: text
+
+   wire_check: 55532 nets before, 55884 after, 915 touched, 38 released
+   wire_check: rerouted                 215
+   wire_check: kept                     55105
+   wire_check: new                      526
+   wire_check: removed                  174
+   wire_check: released_rerouted        38
+   wire_check: untouched_changed        0
+   wire_check: PASS every untouched net keeps its wires but the 38 released
+
+The touched nets are the 721 that the route phase changed, the 174 that
+the sweep removed, and 20 that the repair round changed; the released
+nets are the 37 of the detail phase and ``_02457_`` of the late fix.
+
+The sign-off command then passed every check but one, ``routing``, whose
+only failing item was the pending row ``tage_eco:routing`` that no longer
+had a failure under it. The row was removed (860509b) and ``make
+signoff-eco`` ran again:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 145 s
+   PASS  lvs          7 of 7 items passed, 261 s
+   PASS  routing      6 of 6 items passed, 462 s
+   PASS  drc          3 of 3 items passed, 516 s
+   SIGNOFF PASS tage_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+(``lock`` is not applicable in the patched copy, which has no lock beside
+it; the original's run compares the lock.) The recorded figures are in
+``runs/signoff.csv`` under ``tage_eco``.
+
+Sign-off figures of the ECO (``runs/signoff.csv``): setup +4.0 ps at SS
+(``u_engine.steal`` to table 3's valid gate), +408.9 ps at FF to
+registers and clock gates and +121.6 ps on ``rst_n`` to ``upd_ready``,
+TNS 0; hold +0.7 ps at FF in both modes (``scan_in[9]`` to the scan input
+of ``u_engine.u3_slots[3]``) and +4.1 ps at SS; IR drop 2.09% (14.6 mV);
+power 66.16 mW; register skew 107.2 ps, port-register arrival within
+41.0 ps of the mean; ``eco_changed_pct`` 1.9233 (526 added and 532
+resized of 55,009). The project's own checks on the ECO database: the
+layout checker (9 passed, SLVT 17.8% of 55,361 cells), the clock report
+(port-register arrival 41.0 ps at SS against 58.8 ps, no clock pin over
+320 ps), the scan shift simulation (32 of 32 chains) and the four-state
+reset simulation on the RTL and the netlist passed. The null ECO passed:
+55,492 wired nets held and released, no net to route, every wire
+unchanged (68 s). With every wired net held, the null ECO gives the
+router nothing to route, and the router stopped on an empty guide set
+(DRT-0626); the null ECO therefore now runs the hold and its release
+without the router.
+
+Unchanged paths
+---------------
+
+``make eco-paths`` fails. Of the ten worst paths of each check that pass
+through no changed cell and no touched net (the nets of the changed
+cells counted as touched), all ten at SS setup kept their slack to
+0.06 ps, but 14 of the 20 at FF moved by more than 0.1 ps, the most
+2.36 ps (``redir_valid`` to ``l0_request_valid``). Their cells and wires
+are the original's. Their clock runs through ``clk_root``, whose wire is
+kept, and whose extracted capacitance rose from 4.22 fF to 4.36 fF: in
+the ECO's extraction it couples to new nets (``eco_net_205``,
+``eco_net_77``, ``eco_net_206``, ``eco_net_192`` and others) that the
+route laid beside it. Every register's clock arrival moves with it.
+Keeping the ECO's new wires away from the clock
+nets, by a blockage or a spacing rule around them, was not tried.
+
+``make views-eco`` built all nine hand-off views of the final ECO
+database (GDS, abstract LEF, netlist, SPEF at both corners, SDC of both
+modes, Liberty at both corners) and read the LEF and both Liberty models
+back with the same 254 pins.
+
+Against release 1.0's ECO
+-------------------------
+
+================================  ==============================  ================================
+Item                              Release 1.0 (r13)               Incremental (r15)
+================================  ==============================  ================================
+Nets routed again                 all 55,778                      215 touched, 526 new, 38 released
+Untouched nets whose wires moved  36,126 (wire check, r14)        0 but the 38 released
+Cells added, resized, removed     468, 129, 182                   526, 532, 174
+``eco_changed_pct``               1.0853                          1.9233
+Repair swaps                      138                             653
+Setup at SS, hold at FF           +6.2 ps, +1.2 ps                +4.0 ps, +0.7 ps
+Detailed-route memory             27.6 GB (r12)                   12 to 18 GB
+================================  ==============================  ================================
+
+The incremental ECO keeps the original's wires, but it needed more
+repair: its new routes go around the kept wires, and the buffer chain
+that the route phase chose read 100 ps slower extracted than estimated.
+
+What was not run
+----------------
+
+- No ``make signoff`` from an empty build folder ran, so release 1.1 is
+  not declared. ``make signoff-original`` did not run again in this
+  session: the original's databases are kept by content hash and are
+  byte-identical to those signed off at c88dea8, but its repair stage
+  hashes ``flow/scripts/eco_round.tcl``, which changed, so the next
+  ``make signoff`` runs that stage again.
+- The route phase's estimate gap at ``u_engine.enable_mask[7]`` was not
+  traced to a cause.

@@ -211,6 +211,18 @@ detailed routing, which the runs from r07 on reached.
      - 0
      - null ECO 0 markers; ECO 373 after the second pass, then DRT-1231
 
+   * - :doc:`r15_incremental_route`
+     - 1b444c7, dcc8893, 697c29b, 860509b
+     - ECO routed incrementally with every kept wire held (three attempts, 37 nets released), repaired, one late fix of two nets; SIGNOFF PASS for ``tage_eco`` in the clean clone; unchanged-path check fails (clock root coupling)
+     - 8
+     - ECO 55,361 placed (526 added, 532 resized, 174 removed)
+     - 8,031.3 (sign-off)
+     - +4.0 (sign-off); -113.0 before repair
+     - 0 (sign-off)
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
 

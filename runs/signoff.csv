@@ -33,16 +33,16 @@ tage_eco,bench_update_interval_cycles_loop_one,3
 tage_eco,bench_update_interval_cycles_loop_three,1.84
 tage_eco,bench_update_interval_cycles_same_side,2.16
 tage_eco,bench_update_interval_cycles_sequential,1.58
-tage_eco,cell_area_um2,8024.88
+tage_eco,cell_area_um2,8031.35
 tage_eco,core_area_um2,33802.3
 tage_eco,die_area_um2,35444.6
-tage_eco,eco_changed_pct,1.08528
+tage_eco,eco_changed_pct,1.92332
 tage_eco,excepted_endpoints,0
 tage_eco,exceptions,4
-tage_eco,hold_slack_ns,0.00121
+tage_eco,hold_slack_ns,0.000678
 tage_eco,period_ns,1.176
-tage_eco,power_mw,66.1414
-tage_eco,setup_slack_ns,0.006233
+tage_eco,power_mw,66.1596
+tage_eco,setup_slack_ns,0.003961
 tage_eco,synth_cells,50940
 tage_eco,timed_endpoints,34048
-tage_eco,wire_length_um,472570
+tage_eco,wire_length_um,473050

@@ -18,15 +18,17 @@ changed. Release 1.0's ECO keeps the outline,
 pins, pin order, macros and the place of every unchanged cell, but routes
 every net again.
 
-Release 1.1 is not declared. Its ECO route keeps every untouched wire
-(runs/r14): the cause of the old incremental route's failure is found and
-fixed, and a null ECO on the routed original now routes with no marker
-and every wire unchanged (`make eco-null`). The real ECO's detailed route
-still stops in its third pass on DRT-1231, so at this commit `make
-eco-final`, and with it `make signoff`, fails on the ECO. `make
-signoff-original` at c88dea8 (run r14) gives SIGNOFF PASS for `tage` with the
-project's own checks passing, on databases byte-identical to release
-1.0's. The ECO figures below are release 1.0's.
+Release 1.1 is not declared. Its ECO now routes incrementally with every
+untouched wire kept (runs/r15): the detailed route holds each kept wire
+as fixed special wiring, so the router routes only the touched nets. In
+the clean clone at 860509b, `make signoff-eco` gave the ECO a routed
+database with 0 router markers, a wire check in which no untouched net
+changed but 38 that the route released, and SIGNOFF PASS from the
+sign-off command (figures below). The release run, one `make signoff`
+from an empty build folder, has not run for it. `make signoff-original`
+at c88dea8 (run r14) gives SIGNOFF PASS for `tage` with the project's own
+checks passing, on databases byte-identical to release 1.0's. The table
+of targets below is release 1.0's.
 
 ![Placed cells of the original by unit, run r14](runs/placed_tage.png)
 
@@ -66,6 +68,27 @@ Sign-off lists it under `output_setup/func/FF`; its `setup/func/FF` item,
 +410.9 ps, counts paths to registers, clock gates and SRAMs only. Earlier
 records gave +410.9 ps as the FF setup WNS (runs/r14).
 
+### The incrementally routed ECO (run r15, not yet a release)
+
+Figures from the sign-off command on the ECO database of run r15 (clean
+clone, 860509b; recorded in `runs/signoff.csv`), unless a row names the
+project's own script. `make views-eco` built all nine views of that
+database and read them back.
+
+| Item | Release 1.0's ECO (r13) | Incremental ECO (r15) |
+|---|---|---|
+| Setup WNS, SS | +6.2 ps, TNS 0 | +4.0 ps (`u_engine.steal` to table 3's valid gate), TNS 0 |
+| Setup WNS, FF | +410.3 ps to registers and clock gates | +408.9 ps to registers and clock gates, +121.6 ps `rst_n` to `upd_ready` |
+| Hold WNS | +1.2 ps at FF, +3.0 ps at SS | +0.7 ps at FF (`scan_in[9]` to a scan input, both modes), +4.1 ps at SS |
+| Cells | 468 added, 129 resized, 182 removed | 526 added, 532 resized, 174 removed; 1.92% added or resized (`eco_changed_pct`) |
+| Nets | all 55,778 routed again | 915 touched (215 routed again, 526 new, 174 removed), 38 untouched nets released for the router, 55,105 kept (`eco/wire_check.py`) |
+| Repair | 138 swaps | 653 swaps (523 outside the route phase's open cells), 12 cells added |
+| Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass |
+| IR drop, power | 2.09%, 66.1 mW | 2.09%, 66.2 mW |
+| Register skew, port-register arrival (clock report) | 113.0 ps, 40.0 ps | 107.2 ps (mean insertion 372.2 ps), 41.0 ps |
+| Unchanged paths (`make eco-paths`) | 29 of 30 moved (every wire laid again) | 14 of 30 moved by more than 0.1 ps (at most 2.36 ps): new wires beside the clock root net `clk_root` raised its extracted capacitance by 3.4% |
+| ECO route time | 89 min for the detailed route of r12's first ECO alone, at 8 threads, all nets routed again | 47 min at 12 threads (edit, route and three detailed-route attempts), repair 28 min, late fix 1.5 min |
+
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts with its ASAP7
@@ -87,8 +110,8 @@ replaces or repeats a check of `signoff`.
 | `make signoff` | `make signoff-original` (the sign-off command on the final layout, then the layout checker, the clock report, the scan shift simulation and the four-state reset simulation), then `make signoff-eco` (the same on the ECO database, in the patched copy) |
 | `make scan-sim`, `make xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on its case |
 | `make eco-bench` | the ECO's patches applied to a copy, and the sign-off command's bench, coverage and mutants run on it (also in `make ci`) |
-| `make eco-synth`, `make eco`, `make eco-repair`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database; then, in a second session, setup, slew and hold repaired on placement and global-route parasitics with every cell and net outside the cones and their neighbours held, and only the touched nets' wires destroyed; in a third session those nets routed in detail with every other wire kept. `eco-repair` runs the route stage's threshold-voltage repair on the cells open to the ECO until a pass changes nothing, and `eco-final` streams the result, checks the 3% bound, the except list and, by `eco/wire_check.py`, that no untouched net's wires changed |
-| `make eco-null` | the routed original taken up in a fresh session and routed again with nothing changed; it must end with no router marker and every wire unchanged |
+| `make eco-synth`, `make eco`, `make eco-repair`, `make eco-fix`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database; then, in a second session, setup, slew and hold repaired on placement and global-route parasitics with every cell and net outside the cones and their neighbours held, and only the touched nets' wires destroyed; in a third session those nets routed in detail with every other wire held as fixed special wiring and put back after. Where the router leaves markers on held wires, those nets are released (their wires destroyed) and the third session runs again, at most four times. `eco-repair` runs the route stage's threshold-voltage repair on the cells of the failing paths until a pass changes nothing; `eco-fix` routes again the nets listed in `eco/drc_fix_nets.txt` (named by sign-off's routing check); `eco-final` streams the result, checks the 3% bound, the except list and, by `eco/wire_check.py`, that no untouched net's wires changed but the released ones |
+| `make eco-null` | the routed original taken up in a fresh session with nothing changed: every net routed globally, every wire held and released again; it must leave every wire unchanged |
 | `make eco-paths` | the ten worst paths of each check that pass through no changed cell or touched net, timed on the original and on the ECO; each must keep its slack to 0.1 ps |
 | `make eco-wires-bad`, `make eco-paths-bad` | the wire check and the path compare seen failing on their cases under `tests/cases/eco/` (in `make ci`) |
 | `make pictures` | the placed cells by unit with the SRAMs outlined; with `PICTURE_BASE`, the cells added or resized against that database are marked |
@@ -169,13 +192,21 @@ Closed:
 - Hand-off views: `make views` built all nine views of the original in
   run r12 and `make views-eco` those of the signed-off ECO database in run
   r13, and each read the LEF and both Liberty models back.
-- The cause of the failed incremental route (runs/r14): a fresh session
-  took the clock nets' pin vias, laid under the default rule, for vias of
-  the wider clock rule, read 1,193 spacing markers to the rails, and wrote
-  all 376 clock nets again. The ECO's detailed route now detaches the
-  rules, keeps each clock wire aside and puts it back, and fixes every
-  kept wire. `make eco-null` ends with no marker and all 55,532 nets'
-  wires unchanged.
+- The causes of the failed incremental route. A fresh session took the
+  clock nets' pin vias, laid under the default rule, for vias of the
+  wider clock rule and read 1,193 spacing markers to the rails (runs/r14).
+  The DRT-1231 stop came from a kept wire that meets its scan input on
+  the pin's M2 bar, 72 nm from the session's access point, and a repair
+  worker whose box edge fell between the two (runs/r15). The detailed
+  route now holds every kept wire as fixed special wiring, so no worker
+  takes one up, clears the stored access points (a mixed set crashed the
+  router's write-back), and puts each held wire back from a copy.
+- The incremental ECO (runs/r15): 0 router markers in three detailed-route
+  attempts (37 untouched nets released), every other untouched net's
+  wires unchanged by the wire check, one late fix of two nets that
+  sign-off's routing check named, and SIGNOFF PASS for `tage_eco` in the
+  clean clone with the layout checker, the clock report, the scan shift
+  simulation, the four-state reset simulation and the null ECO passing.
 - Findings on release 1.0 (runs/r14): the FF setup figure (F1), the
   layout pictures (F2), and the procedures written twice (F3).
 - The SLVT moves of release 1.0's ECO: the resizer's threshold-voltage
@@ -189,20 +220,26 @@ Closed:
 
 Open:
 
-- Release 1.1: the ECO's detailed route, with every untouched wire fixed,
-  stops in its third pass on DRT-1231 at the scan input of
-  `g_table[2].u_tile.u_buffer.entry_valid[2]`, the pin on which r11 and
-  r12 stopped. No new or changed cell lies within 4 um of that flop, and
-  pin access gives that scan input a preferred access point, so the
-  cause lies in how the router's third pass reaches that one pin. Three
-  changes aimed at it did not help (runs/r14); the item stands in
-  `signoff/pending` as `tage_eco:routing`. Until it is fixed, `make
-  eco-final` and `make signoff` fail on the ECO. The ECO's repair loop has
-  not run on an ECO, and the wire check and the unchanged-path report
-  have run only on their cases and on release 1.0's database.
+- Release 1.1 is not declared: its run, one `make signoff` from an empty
+  build folder at the commit that declares it, has not run.
+- Unchanged paths (`make eco-paths`, fails): 14 of the 30 worst unchanged
+  paths moved by more than 0.1 ps, at most 2.36 ps. Their cells and wires
+  are the original's; the ECO's new wires beside the clock root net
+  `clk_root` raised its extracted capacitance from 4.22 to 4.36 fF, which
+  moves the clock arrival of every register (runs/r15). Keeping new wires
+  off the clock nets was not tried. Because of this miss, `make
+  signoff-eco` and `make signoff` exit with an error.
+- The route phase's global-route estimate read the ECO's new buffer chain
+  at `u_engine.enable_mask[7]` about 100 ps faster than the extraction
+  (-10.9 ps against -113.0 ps at SS). The repair closed it with 653
+  threshold-voltage swaps, 523 of them outside the route phase's open
+  cells, so repair did not stay in the changed cones and the cells beside
+  them. The cause of the estimate's gap was not found.
+- The first detailed-route attempt runs its full 20 passes although its
+  count never fell below 42 after the twelfth (about 12 of its 25 min).
 - No `make signoff` of both databases from an empty build folder has run
   on this machine.
-- Register skew is 107.3 ps at SS (113.0 ps on the ECO); the tree changes
+- Register skew is 107.3 ps at SS (107.2 ps on the r15 ECO); the tree changes
   estimated in runs/r10_review were not built.
 - The per-layer global-route adjustments did not shorten detailed routing
   and should go back to a flat 0.25 at the next route from the tree
