@@ -286,6 +286,11 @@ database (GDS, abstract LEF, netlist, SPEF at both corners, SDC of both
 modes, Liberty at both corners) and read the LEF and both Liberty models
 back with the same 254 pins.
 
+``runs/placed_tage_eco_r15.png`` (255 kB) is the final ECO database
+drawn by ``make pictures PICTURE_DB=build/eco/final/tage_eco.odb
+PICTURE_BASE=build/final/tage.odb``, with its 526 added and 532 resized
+cells marked.
+
 Against release 1.0's ECO
 -------------------------
 

@@ -89,6 +89,8 @@ database and read them back.
 | Unchanged paths (`make eco-paths`) | 29 of 30 moved (every wire laid again) | 14 of 30 moved by more than 0.1 ps (at most 2.36 ps): new wires beside the clock root net `clk_root` raised its extracted capacitance by 3.4% |
 | ECO route time | 89 min for the detailed route of r12's first ECO alone, at 8 threads, all nets routed again | 47 min at 12 threads (edit, route and three detailed-route attempts), repair 28 min, late fix 1.5 min |
 
+![Placed cells of the r15 ECO, its 526 added and 532 resized cells marked](runs/placed_tage_eco_r15.png)
+
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts with its ASAP7
