@@ -314,10 +314,12 @@ What was not run
 ----------------
 
 - No ``make signoff`` from an empty build folder ran, so release 1.1 is
-  not declared. ``make signoff-original`` did not run again in this
-  session: the original's databases are kept by content hash and are
-  byte-identical to those signed off at c88dea8, but its repair stage
-  hashes ``flow/scripts/eco_round.tcl``, which changed, so the next
-  ``make signoff`` runs that stage again.
+  not declared. ``make signoff-original`` ran in the clean clone at
+  8ac7f0f: the original's repair stage ran again for its changed
+  ``flow/scripts/eco_round.tcl`` and gave the same 31 swaps and a
+  byte-identical database, the final stage was kept, and the sign-off
+  command gave ``SIGNOFF PASS tage: 28 passed`` with the layout checker,
+  the clock report, the scan shift simulation (32 of 32 chains) and the
+  four-state reset simulation passing; its figures equal release 1.0's.
 - The route phase's estimate gap at ``u_engine.enable_mask[7]`` was not
   traced to a cause.

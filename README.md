@@ -26,9 +26,9 @@ database with 0 router markers, a wire check in which no untouched net
 changed but 38 that the route released, and SIGNOFF PASS from the
 sign-off command (figures below). The release run, one `make signoff`
 from an empty build folder, has not run for it. `make signoff-original`
-at c88dea8 (run r14) gives SIGNOFF PASS for `tage` with the project's own
-checks passing, on databases byte-identical to release 1.0's. The table
-of targets below is release 1.0's.
+in the clean clone at 8ac7f0f (run r15) gives SIGNOFF PASS for `tage`
+with the project's own checks passing, on databases byte-identical to
+release 1.0's. The table of targets below is release 1.0's.
 
 ![Placed cells of the original by unit, run r14](runs/placed_tage.png)
 
