@@ -237,6 +237,13 @@ Open:
   threshold-voltage swaps, 523 of them outside the route phase's open
   cells, so repair did not stay in the changed cones and the cells beside
   them. The cause of the estimate's gap was not found.
+- Left from reading the r15 change: the guard for a route with no net
+  left (the router stops on an empty guide set) sits in
+  `eco/null_eco.tcl`, which repeats the hold and release of
+  `::eco::detailed_route`, where the guard belongs; `eco/drc_fix.tcl`
+  repeats the first steps of `::eco::open_route`; and only the ECO's
+  detail phase retries when markers fall on held nets, not the repair
+  round. Each edit changes a file that the r15 stages hashed.
 - The first detailed-route attempt runs its full 20 passes although its
   count never fell below 42 after the twelfth (about 12 of its 25 min).
 - No `make signoff` of both databases from an empty build folder has run
