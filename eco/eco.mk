@@ -175,9 +175,12 @@ eco-wires-bad:
 	    --touched $(ECO_WIRE_CASES)/touched.txt; then echo "eco-wires-bad: the check passed on a moved wire"; exit 1; fi
 	@python3 eco/wire_check.py $(ECO_WIRE_CASES)/original.def $(ECO_WIRE_CASES)/eco_good.def \
 	    --touched $(ECO_WIRE_CASES)/touched.txt
+	@mkdir -p $(ECO_DIR)/wires-bad
 	@python3 eco/wire_check.py $(ECO_WIRE_CASES)/original.def $(ECO_WIRE_CASES)/eco_bad.def \
 	    --touched $(ECO_WIRE_CASES)/touched.txt --released $(ECO_WIRE_CASES)/released.txt \
-	    | tee /dev/stderr | grep -q "released_rerouted *1$$"
+	    > $(ECO_DIR)/wires-bad/released.log && status=0 || status=$$?; cat $(ECO_DIR)/wires-bad/released.log; \
+	    [[ $$status -eq 0 ]] && grep "released_rerouted *1$$" $(ECO_DIR)/wires-bad/released.log > /dev/null \
+	    || { echo "eco-wires-bad: the moved wire, released, was not passed as released_rerouted 1"; exit 1; }
 	@if python3 eco/wire_check.py $(ECO_WIRE_CASES)/original.def $(ECO_WIRE_CASES)/eco_good.def \
 	    --touched $(ECO_WIRE_CASES)/touched.txt --released $(ECO_WIRE_CASES)/released_unknown.txt; then \
 	    echo "eco-wires-bad: the check passed with an unknown released net"; exit 1; fi
