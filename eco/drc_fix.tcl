@@ -22,7 +22,6 @@ set_thread_count [::flow::env THREADS 12]
 set_routing_layers -signal $::cfg::min_signal_layer-$::cfg::max_signal_layer \
     -clock $::cfg::min_clock_layer-$::cfg::max_signal_layer
 set block [::flow::block]
-set cells_before [llength [$block getInsts]]
 
 set nets {}
 set fh [open $nets_file]

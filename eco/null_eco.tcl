@@ -23,28 +23,15 @@ lassign $snapshot placed wiring
 set touched [::eco::touched_nets $placed $wiring]
 if {[llength $touched]} { ::flow::fail "[llength $touched] nets count as touched with nothing changed" }
 global_route -end_incremental -congestion_report_file $work.congestion.rpt
-# The detailed route holds every net that has wires, so with nothing
-# changed no net is left for the router, which then stops on an empty
-# guide set (DRT-0626, runs/r15). The hold and its release still run here,
-# with the copies and the check that every wire reads back as it was held.
-set open_nets 0
-foreach net [[::flow::block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open_nets }
-}
-if {$open_nets > 0} {
-    set markers [::eco::detailed_route $work]
-    set route "detailed route of $open_nets nets"
+# With nothing changed the detailed route holds every wired net and finds
+# no net left to route; it then releases the held wires without the router
+# and checks that each reads back as it was held.
+set markers [::eco::detailed_route $work]
+set held [llength $::eco::held_nets]
+if {$::eco::open_nets > 0} {
+    set route "detailed route of $::eco::open_nets nets, $held nets held"
 } else {
-    set held_nets {}
-    foreach net [[::flow::block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend held_nets $net }
-    }
-    set digests [lmap net $held_nets {::eco::wire_digest $net}]
-    set held [::eco::hold_wires $held_nets]
-    ::eco::release_wires $held $digests
-    set markers "none: no net to route"
-    set route "[llength $held] nets held and released, no net to route"
+    set route "$held nets held and released, no net to route"
 }
 
 # Write the result

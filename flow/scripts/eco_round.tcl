@@ -231,6 +231,7 @@ proc ::eco::hold_wires {nets} {
             }
         }
         if {[llength $rects]} { ::flow::fail "[$net getName]: [llength $rects] patches not placed" }
+        hold_spacing $net $swire
         # A copy of the wire, kept as the net's global wire, to put back
         if {[$net getGlobalWire] ne "NULL"} { ::flow::fail "[$net getName] already has a global wire" }
         [odb::dbWire_create $net 1] append $wire
@@ -241,6 +242,57 @@ proc ::eco::hold_wires {nets} {
         lappend held $net
     }
     return $held
+}
+
+# Keeps a held net's non-default spacing
+# The router spaces new wires from special wiring by the layer's own rule,
+# so a held clock net would lose the wider spacing of its non-default rule
+# (twice the minimum on ASAP7's tree nets) and new wires would run beside
+# it at the minimum: in runs/r15, 162 of the 376 untouched tree nets gained
+# coupling, clknet_0_clk_root 3.6 fF. For a net with such a rule, each held
+# box and via enclosure on M2 and above gets a second box, grown on every
+# side by the rule's spacing less the layer's, so that new wires keep the
+# rule's spacing. M1 is left as it is: cells' pins lie there. The boxes
+# are special wiring of the same net and go with it in release_wires.
+# Returns how many boxes were added.
+proc ::eco::hold_spacing {net swire} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} { return 0 }
+    set grow [dict create]
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        if {$extra > 0} { dict set grow [$layer getName] [list $layer $extra] }
+    }
+    if {![dict size $grow]} { return 0 }
+    set boxes {}
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+            lassign [$sbox getViaXY] x y
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || ![dict exists $grow [$layer getName]]} continue
+                lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } else {
+            set layer [$sbox getTechLayer]
+            if {![dict exists $grow [$layer getName]]} continue
+            lappend boxes [list [$layer getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+    foreach box $boxes {
+        lassign $box name x1 y1 x2 y2
+        lassign [dict get $grow $name] layer extra
+        hold_box $swire $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]
+    }
+    incr ::eco::spacing_boxes [llength $boxes]
+    incr ::eco::spacing_nets
+    return [llength $boxes]
 }
 
 # One box of held wiring, laid along its longer side
@@ -320,11 +372,28 @@ proc ::eco::detailed_route {work} {
     }
     set digests {}
     foreach net $nets { lappend digests [wire_digest $net] }
+    set ::eco::spacing_boxes 0
+    set ::eco::spacing_nets 0
     set held [hold_wires $nets]
-    puts "eco: [llength $held] nets held as special wiring for the detailed route"
+    set ::eco::held_nets $held
+    puts "eco: [llength $held] nets held as special wiring for the detailed route,\
+        $::eco::spacing_nets of them with $::eco::spacing_boxes boxes grown to their non-default spacing"
     clear_pin_access
     set passes [::flow::env ECO_ROUTE_PASSES 20]
     file delete $work.blocking.txt
+    # With every wired net held and no net left open, the router would stop
+    # on an empty guide set (DRT-0626, the null ECO of runs/r15): the hold
+    # and its release then run without it.
+    set ::eco::open_nets 0
+    foreach net [[::flow::block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr ::eco::open_nets }
+    }
+    if {$::eco::open_nets == 0} {
+        puts "eco: no net left to route, the held wires are released without the router"
+        set ::eco::wires_put_back [release_wires $held $digests]
+        return 0
+    }
     if {[catch {::detailed_route -output_drc $work.drc.rpt -verbose 1 -drc_report_iter_step 1 \
             -droute_end_iter $passes} message]} {
         ::flow::fail "detailed route stopped: $message"
