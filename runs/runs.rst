@@ -223,6 +223,18 @@ detailed routing, which the runs from r07 on reached.
      - 0
      - 0 router markers, DRC and LVS pass
 
+   * - :doc:`r16_release_1_1`
+     - fefe5fc (release 1.1), ccc4388
+     - release run from an empty build folder: SIGNOFF PASS for ``tage`` and ``tage_eco``, both databases byte-identical to those signed off before; unchanged-path check fails (2.36 ps); tree nets' rule spacing kept in the ECO route at ccc4388 (0.73 ps)
+     - 8
+     - 55,009 placed; ECO 55,361 (526 added, 532 resized, 174 removed)
+     - 8,031.3 (ECO, sign-off)
+     - +4.0 (sign-off, both)
+     - 0 (sign-off)
+     - +1.1 original, +0.7 ECO (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
 

@@ -8,57 +8,61 @@ blocks, allocating on a mispredict (up to two entries in the ECO database). Each
 SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
-Release 1.0 is commit 23c94d6. At that commit one `make signoff`, run in
-a fresh clone (run r13), gives SIGNOFF PASS for the original design `tage`
-and for its two-entry allocation ECO `tage_eco`, and the project's own
-checks pass on both databases. In that run every layout stage was kept by
-content hash from the clean clone, whose build folder started empty in
-r11 and in which make has run each stage again whenever its inputs
-changed. Release 1.0's ECO keeps the outline,
-pins, pin order, macros and the place of every unchanged cell, but routes
-every net again.
+Release 1.1 is commit fefe5fc. At that commit one `make signoff`, run in
+a fresh clone whose build folder started empty (run r16, 3 h 56 min on
+15 cores), gives SIGNOFF PASS for the original design `tage` (28 checks
+passed) and for its two-entry allocation ECO `tage_eco` (28 passed,
+`eco_changed_pct` 1.9233), and the project's own checks pass on both
+databases. The original's final database is byte-identical to release
+1.0's. The ECO keeps the outline, pins, pin order, macros, the place of
+every unchanged cell and the wires of every net that it does not touch:
+it routes only the touched nets, with every kept wire held as fixed
+special wiring (runs/r15). `make signoff` exits with an error at that
+commit, from `make eco-paths` alone: 14 of the 30 worst unchanged paths
+moved by more than 0.1 ps, at most 2.36 ps at FF, because new wires run
+beside kept clock tree nets (runs/r16, and the open list below).
 
-Release 1.1 is not declared. Its ECO now routes incrementally with every
-untouched wire kept (runs/r15): the detailed route holds each kept wire
-as fixed special wiring, so the router routes only the touched nets. In
-the clean clone at 860509b, `make signoff-eco` gave the ECO a routed
-database with 0 router markers, a wire check in which no untouched net
-changed but 38 that the route released, and SIGNOFF PASS from the
-sign-off command (figures below). The release run, one `make signoff`
-from an empty build folder, has not run for it. `make signoff-original`
-in the clean clone at 8ac7f0f (run r15) gives SIGNOFF PASS for `tage`
-with the project's own checks passing, on databases byte-identical to
-release 1.0's. The table of targets below is release 1.0's.
+Release 1.0 is commit 23c94d6 (run r13). Its ECO kept the place of every
+unchanged cell but routed every net again.
+
+After release 1.1, commit ccc4388 changed the ECO's detailed route: the
+376 held tree nets with the clock rule keep its double spacing from new
+wires. The worst unchanged path then moved 0.72 ps. With the late fix's
+list renamed for that route, the sign-off command gives SIGNOFF PASS
+for that ECO too (28 passed, setup +10.4 ps at SS, hold +1.1 ps at FF),
+in a copy of the clean clone's stages, not in a release run (runs/r16).
 
 ![Placed cells of the original by unit, run r14](runs/placed_tage.png)
 
 ## Targets
 
-Every layout figure is from the sign-off command in run r13 (commit
-23c94d6), unless a row says otherwise.
+Every layout figure is from the sign-off command. The original's are
+from run r13 and equal run r16's, whose final database is byte-identical;
+the ECO's are release 1.1's, from run r16 on a database byte-identical to
+run r15's. Release 1.0's ECO is compared in the next table.
 
 | Target | Limit | Original (`tage`) | ECO (`tage_eco`) |
 |---|---|---|---|
-| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +4.0 ps at SS, +121.6 ps at FF (`rst_n` to `upd_ready`; +410.9 ps to registers and clock gates), TNS 0 (both modes, extracted) | +6.2 ps at SS, +410.3 ps at FF to registers and clock gates, TNS 0 |
-| Hold | 8 ps uncertainty | WNS +1.1 ps at FF (+1.4 ps in shift), +3.9 ps at SS, TNS 0 | +1.2 ps at FF (+1.6 ps in shift), +3.0 ps at SS, TNS 0 |
+| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +4.0 ps at SS, +121.6 ps at FF (`rst_n` to `upd_ready`; +410.9 ps to registers and clock gates), TNS 0 (both modes, extracted) | +4.0 ps at SS (`u_engine.steal` to table 3's valid gate), +408.9 ps at FF to registers and clock gates (+121.6 ps `rst_n` to `upd_ready`), TNS 0 |
+| Hold | 8 ps uncertainty | WNS +1.1 ps at FF (+1.4 ps in shift), +3.9 ps at SS, TNS 0 | +0.7 ps at FF (`scan_in[9]` to a scan input, both modes), +4.1 ps at SS, TNS 0 |
 | Slew and capacitance | Liberty limits (320 ps) | no pin over | no pin over |
 | Port buffers | a buffer at every switching port | every port | every port |
-| Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.1 ps worst (clock report and sign-off) | 40.0 ps |
-| Register skew | none stated | 107.3 ps at SS, mean insertion 368.4 ps (clock report) | 113.0 ps, mean insertion 365.6 ps |
+| Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.1 ps worst (clock report and sign-off) | 41.0 ps |
+| Register skew | none stated | 107.3 ps at SS, mean insertion 368.4 ps (clock report) | 107.2 ps, mean insertion 372.2 ps |
 | Lookup latency | at most 6 cycles | 5 cycles in every bench run | 5 cycles |
 | Update throughput | one update in 3 cycles under full lookup load | 2.20 cycles (workload); streams 1.42 to 3.00 | 2.17 cycles; streams 1.58 to 3.00 |
-| Size | about 48,000 cells | 51,168 cells (synthesis), 55,009 placed, 16 SRAMs at 8 tables | 50,940 (patched synthesis), 55,295 placed |
-| Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final | unchanged, 57.3% final |
-| Vt mix | SLVT at most 25% of cells | 17.3% of 55,009 cells (layout checker) | 17.6% of 55,295 |
+| Size | about 48,000 cells | 51,168 cells (synthesis), 55,009 placed, 16 SRAMs at 8 tables | 50,940 (patched synthesis), 55,361 placed |
+| Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final | unchanged, 57.3% final (layout checker, r16) |
+| Vt mix | SLVT at most 25% of cells | 17.3% of 55,009 cells (layout checker) | 17.8% of 55,361 |
 | Scan | full scan, at most 400 flops a chain | 32 chains of 252 to 253 flops, all 32 shifted in simulation | the same, all 32 shifted |
 | Pins | wide ports on the north edge in the fetch unit's order | 184 pins in order on M5, 68 on the west edge on M4 | unchanged (sign-off's frozen check) |
-| Layers | M1 to M7 for signals | 55,492 wired nets at or below M7, no overflow, no router marker | 55,778 nets, no router marker |
+| Layers | M1 to M7 for signals | 55,492 wired nets at or below M7, no overflow, no router marker | 55,844 wired nets, no router marker; 55,105 untouched nets keep their wires, 38 released (wire check) |
 | DRC and LVS | the flow's deck, pins traced | both pass | both pass |
 | Static IR drop | 2.5% per rail, bump-fed, 1.5 mW per SRAM | 2.08% worst rail (14.6 mV) | 2.09% (14.6 mV) |
-| Power | none stated | 65.7 mW at TT | 66.1 mW |
+| Power | none stated | 65.7 mW at TT | 66.2 mW |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | 98.2%, 96.4% (patched copy) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (tests/formal) | 29 of 30, 20 of 20 |
-| ECO size | at most 3% of instances added or resized | | 468 added, 129 resized, 182 removed: 1.09% of 55,009 (goal `eco_changed_pct`) |
+| ECO size | at most 3% of instances added or resized | | 526 added, 532 resized, 174 removed: 1.92% of 55,009 (goal `eco_changed_pct`) |
 
 The SRAM timing rests on the macro's typical-only view with a 10% derate,
 so every path through an SRAM is an estimate. The worst setup path at FF is
@@ -68,14 +72,14 @@ Sign-off lists it under `output_setup/func/FF`; its `setup/func/FF` item,
 +410.9 ps, counts paths to registers, clock gates and SRAMs only. Earlier
 records gave +410.9 ps as the FF setup WNS (runs/r14).
 
-### The incrementally routed ECO (run r15, not yet a release)
+### Release 1.1's ECO against release 1.0's
 
-Figures from the sign-off command on the ECO database of run r15 (clean
-clone, 860509b; recorded in `runs/signoff.csv`), unless a row names the
-project's own script. `make views-eco` built all nine views of that
-database and read them back.
+Figures from the sign-off command (release 1.1: the ECO database of runs
+r15 and r16, byte-identical; recorded in `runs/signoff.csv`), unless a
+row names the project's own script. `make views-eco` built all nine views
+of that database in run r15 and read them back.
 
-| Item | Release 1.0's ECO (r13) | Incremental ECO (r15) |
+| Item | Release 1.0's ECO (r13) | Release 1.1's ECO (r15, r16) |
 |---|---|---|
 | Setup WNS, SS | +6.2 ps, TNS 0 | +4.0 ps (`u_engine.steal` to table 3's valid gate), TNS 0 |
 | Setup WNS, FF | +410.3 ps to registers and clock gates | +408.9 ps to registers and clock gates, +121.6 ps `rst_n` to `upd_ready` |
@@ -86,8 +90,8 @@ database and read them back.
 | Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass |
 | IR drop, power | 2.09%, 66.1 mW | 2.09%, 66.2 mW |
 | Register skew, port-register arrival (clock report) | 113.0 ps, 40.0 ps | 107.2 ps (mean insertion 372.2 ps), 41.0 ps |
-| Unchanged paths (`make eco-paths`) | 29 of 30 moved (every wire laid again) | 14 of 30 moved by more than 0.1 ps (at most 2.36 ps): new wires beside the clock root net `clk_root` raised its extracted capacitance by 3.4% |
-| ECO route time | 89 min for the detailed route of r12's first ECO alone, at 8 threads, all nets routed again | 47 min at 12 threads (edit, route and three detailed-route attempts), repair 28 min, late fix 1.5 min |
+| Unchanged paths (`make eco-paths`) | 29 of 30 moved (every wire laid again) | 14 of 30 moved by more than 0.1 ps (at most 2.36 ps): new wires beside kept clock tree nets, `clknet_0_clk_root` +3.65 fF of 7.42 fF (runs/r16); 0.72 ps at most with the tree rule's spacing kept (ccc4388, not released) |
+| ECO route time | 89 min for the detailed route of r12's first ECO alone, at 8 threads, all nets routed again | 47 min at 12 threads in r15 (edit, route and three detailed-route attempts), 52 min in r16 beside other runs; repair 28 min, late fix 1.5 min |
 
 ![Placed cells of the r15 ECO, its 526 added and 532 resized cells marked](runs/placed_tage_eco_r15.png)
 
@@ -214,6 +218,17 @@ Closed:
 - The SLVT moves of release 1.0's ECO: the resizer's threshold-voltage
   list ignores `set_dont_use` once it has looked at an SLVT cell of the
   same kind. The ECO's setup repair runs without that move.
+- Release 1.1 (run r16): one `make signoff` at fefe5fc from an empty
+  build folder gave SIGNOFF PASS for both databases with the project's
+  own checks passing on both; both final databases are byte-identical to
+  those signed off before (release 1.0's original, r15's ECO).
+- The unchanged paths' cause (runs/r16): the ECO's held tree nets lost
+  the clock rule's double spacing, and new wires ran beside them. Since
+  ccc4388 the held boxes of the 376 rule nets are grown by the rule's
+  extra spacing; the worst unchanged path then moves 0.72 ps, not
+  2.36 ps.
+- The guard for a detailed route with no net left now sits in
+  `::eco::detailed_route`, which the null ECO calls (ccc4388).
 - The repair stage's second pass: `route_repair.tcl` takes the setup
   misses again after its hold rounds, in passes, until a pass leaves none
   or changes nothing (the original's repair gave the same 31 swaps and a
@@ -222,32 +237,34 @@ Closed:
 
 Open:
 
-- Release 1.1 is not declared: its run, one `make signoff` from an empty
-  build folder at the commit that declares it, has not run.
-- Unchanged paths (`make eco-paths`, fails): 14 of the 30 worst unchanged
-  paths moved by more than 0.1 ps, at most 2.36 ps. Their cells and wires
-  are the original's; the ECO's new wires beside the clock root net
-  `clk_root` raised its extracted capacitance from 4.22 to 4.36 fF, which
-  moves the clock arrival of every register (runs/r15). Keeping new wires
-  off the clock nets was not tried. Because of this miss, `make
+- Unchanged paths (`make eco-paths`, fails): in release 1.1, 14 of the
+  30 worst unchanged paths moved by more than 0.1 ps, at most 2.36 ps.
+  Their cells and wires are the original's; every net on them that
+  changed is a clock tree net, to which new wires add coupling
+  (`clknet_0_clk_root` +3.65 fF of 7.42 fF). With the rule's spacing kept
+  (ccc4388) 14 still move, at most 0.72 ps, through tree nets without
+  the rule. Growing every tree net's held boxes broke the route and
+  released 12 tree nets (runs/r16). Because of this miss, `make
   signoff-eco` and `make signoff` exit with an error.
+- The ECO of ccc4388 has had no release run and no `make views-eco`; the
+  release is still fefe5fc's ECO.
+- The detailed router leaves one corner-spacing marker between a new wire
+  and a held one that only sign-off's routing check finds (M3 in r15, M4
+  in r16). `eco/drc_fix_nets.txt` names the pair of one route, so a
+  change that moves the ECO's route needs a sign-off run to name the
+  next pair; release 1.1 (fefe5fc) keeps r15's pair, HEAD names r16's.
 - The route phase's global-route estimate read the ECO's new buffer chain
   at `u_engine.enable_mask[7]` about 100 ps faster than the extraction
   (-10.9 ps against -113.0 ps at SS). The repair closed it with 653
   threshold-voltage swaps, 523 of them outside the route phase's open
   cells, so repair did not stay in the changed cones and the cells beside
   them. The cause of the estimate's gap was not found.
-- Left from reading the r15 change: the guard for a route with no net
-  left (the router stops on an empty guide set) sits in
-  `eco/null_eco.tcl`, which repeats the hold and release of
-  `::eco::detailed_route`, where the guard belongs; `eco/drc_fix.tcl`
-  repeats the first steps of `::eco::open_route`; and only the ECO's
-  detail phase retries when markers fall on held nets, not the repair
-  round. Each edit changes a file that the r15 stages hashed.
+- Left from reading the r15 change: `eco/drc_fix.tcl` repeats the first
+  steps of `::eco::open_route`; and only the ECO's detail phase retries
+  when markers fall on held nets, not the repair round (it has not
+  arisen).
 - The first detailed-route attempt runs its full 20 passes although its
   count never fell below 42 after the twelfth (about 12 of its 25 min).
-- No `make signoff` of both databases from an empty build folder has run
-  on this machine.
 - Register skew is 107.3 ps at SS (107.2 ps on the r15 ECO); the tree changes
   estimated in runs/r10_review were not built.
 - The per-layer global-route adjustments did not shorten detailed routing
