@@ -116,6 +116,12 @@ the rule, the other 1,066 by the layer's           (12 of the 52 tree nets); att
 spacing), 7 threads                                one M2 spacing marker between new net
                                                    ``net4006`` and the SRAM of table 5's bank 1
                                                    on no held net, and the stage stopped
+the rule's nets as above, the other tree nets      four attempts named 33, 4, 1 and 1 held     not extracted                        not extracted
+grown by the layer's spacing on M3 and up only     nets (3 tree nets among the 38
+(12 threads)                                       released); attempt 4 left one M3 short
+                                                   between the held ``net1759`` and the new
+                                                   ``eco_net_303``, and the stage stopped at
+                                                   its attempt limit
 =================================================  ==========================================  ===================================  ====================================
 
 The grown boxes are special wiring of the same net and go with it after
@@ -123,7 +129,9 @@ the route; M1 is left alone, since the cells' pins lie there. With them,
 ``clknet_0_clk_root`` changed by +0.91 fF against +3.65 fF. Growing every
 tree net's boxes broke the route and released 12 tree nets, whose wires
 are then laid again: that moves clock arrival more than coupling does, so
-that variant was dropped.
+that variant was dropped. Growing the other tree nets on M3 and up only
+left the cells' M2 access alone, but the route still ended with a short
+after its fourth attempt; it was dropped too.
 
 The rule variant went on through repair, the late fix and the final stage
 (the repair at 4 threads). Its route stage ran again at the flow's 12

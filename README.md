@@ -244,7 +244,8 @@ Open:
   (`clknet_0_clk_root` +3.65 fF of 7.42 fF). With the rule's spacing kept
   (ccc4388) 14 still move, at most 0.72 ps, through tree nets without
   the rule. Growing every tree net's held boxes broke the route and
-  released 12 tree nets (runs/r16). Because of this miss, `make
+  released 12 tree nets; growing the others on M3 and up only ended in a
+  short after the fourth attempt (runs/r16). Because of this miss, `make
   signoff-eco` and `make signoff` exit with an error.
 - The ECO of ccc4388 has had no release run and no `make views-eco`; the
   release is still fefe5fc's ECO.
