@@ -105,24 +105,38 @@ given. The coupling figures compare the flow's own extraction
 detailed-route database, before repair, with that of the original, over
 the tree nets that the ECO neither touched nor released.
 
-=================================================  ==========================================  ===================================  ====================================
-Variant                                            Detailed route                              Tree nets changed by > 0.1 fF        Summed change of tree nets
-=================================================  ==========================================  ===================================  ====================================
-r15 (held wires, no spacing kept)                  3 attempts, 37 released, 0 markers          118, 42 of them with the rule        +50.8 fF
-rule nets' held boxes grown by the rule's extra    3 attempts (35, then 1 held net named),     84, 7 with the rule                  +21.1 fF
-spacing on M2 and up (ccc4388, 7 threads)          36 released, 0 markers
-every tree net's boxes grown (the rule's nets by   attempts 1 and 2 named 49 and 3 held nets   not extracted                        not extracted
-the rule, the other 1,066 by the layer's           (12 of the 52 tree nets); attempt 3 left
-spacing), 7 threads                                one M2 spacing marker between new net
-                                                   ``net4006`` and the SRAM of table 5's bank 1
-                                                   on no held net, and the stage stopped
-the rule's nets as above, the other tree nets      four attempts named 33, 4, 1 and 1 held     not extracted                        not extracted
-grown by the layer's spacing on M3 and up only     nets (3 tree nets among the 38
-(12 threads)                                       released); attempt 4 left one M3 short
-                                                   between the held ``net1759`` and the new
-                                                   ``eco_net_303``, and the stage stopped at
-                                                   its attempt limit
-=================================================  ==========================================  ===================================  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Detailed route
+     - Tree nets changed by more than 0.1 fF
+     - Summed change of tree nets
+   * - r15 (held wires, no spacing kept)
+     - 3 attempts, 37 released, 0 markers
+     - 118, 42 of them with the rule
+     - +50.8 fF
+   * - the rule's nets: held boxes grown by the rule's extra spacing on M2
+       and up (ccc4388), 7 threads
+     - 3 attempts (35, then 1 held net named), 36 released, 0 markers
+     - 84, 7 with the rule
+     - +21.1 fF
+   * - every tree net's boxes grown (the rule's nets by the rule, the other
+       1,066 by the layer's spacing), 7 threads
+     - attempts 1 and 2 named 49 and 3 held nets (12 of the 52 tree nets);
+       attempt 3 left one M2 spacing marker between the new net
+       ``net4006`` and the SRAM of table 5's bank 1, on no held net, and
+       the stage stopped
+     - not extracted
+     - not extracted
+   * - the rule's nets as above, the other tree nets grown by the layer's
+       spacing on M3 and up only, 12 threads
+     - four attempts named 33, 4, 1 and 1 held nets (3 tree nets among the
+       38 released); attempt 4 left one M3 short between the held
+       ``net1759`` and the new ``eco_net_303``, and the stage stopped at
+       its attempt limit
+     - not extracted
+     - not extracted
 
 The grown boxes are special wiring of the same net and go with it after
 the route; M1 is left alone, since the cells' pins lie there. With them,
