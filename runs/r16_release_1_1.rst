@@ -195,6 +195,12 @@ simulation on the RTL and the netlist, and the null ECO. ``make
 eco-paths`` failed as before: 14 of 30 paths moved by more than 0.1 ps,
 at most 0.72 ps.
 
+``runs/placed_tage_eco_r16.png`` (255 kB) is the ECO database of
+ccc4388 drawn by ``make pictures PICTURE_DB=<that ECO's final database>
+PICTURE_BASE=<the original's final database>``: 55,309 cells drawn, 526
+added and 535 resized marked. Release 1.1's ECO is
+``runs/placed_tage_eco_r15.png`` (the same database as this run's).
+
 What was not run
 ----------------
 

@@ -30,7 +30,8 @@ After release 1.1, commit ccc4388 changed the ECO's detailed route: the
 wires. The worst unchanged path then moved 0.72 ps. With the late fix's
 list renamed for that route, the sign-off command gives SIGNOFF PASS
 for that ECO too (28 passed, setup +10.4 ps at SS, hold +1.1 ps at FF),
-in a copy of the clean clone's stages, not in a release run (runs/r16).
+in a copy of the clean clone's stages, not in a release run (runs/r16;
+picture `runs/placed_tage_eco_r16.png`).
 
 ![Placed cells of the original by unit, run r14](runs/placed_tage.png)
 
