@@ -22,9 +22,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM macro has a typical view only, so it gets a wider derate at every
-# corner.
+# corner: on its delay arcs (-cell_delay) and on its setup and hold checks
+# (-cell_check), which make 50 ps of library setup or hold 55 ps.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Port drivers and loads (every port, the clock included)
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

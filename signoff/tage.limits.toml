@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling for the size check: twice the planned 48,000 cells
-cells = 96000
+# Planned size from the requirements: about 48,000 cells
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.5

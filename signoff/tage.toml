@@ -22,7 +22,7 @@ model = ["tb/fakeram_256x64.sv"]
 
 # Scan chains are stitched after placement
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the project's own placement stage"
