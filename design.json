@@ -48,7 +48,8 @@
       "+test=config",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,3 +50,19 @@ xcheck-bad:
 	        echo "$$case: the reset simulation failed without finding an unknown output"; exit 1; fi; \
 	    echo "$$case: failed on an unknown output, as it must"; \
 	done
+
+# Update rate under full lookup load
+# Several cases miss one update in 3 cycles, so these targets fail and stay
+# out of ci and sign-off. throughput-eco runs the same on a patched copy.
+.PHONY: throughput throughput-eco
+throughput:
+	@mkdir -p $(VERIFY)/throughput
+	@$(VERIFY_ENV) tests/sim/throughput.sh $(VERIFY)/throughput
+
+THROUGHPUT_COPY := build/eco/throughput_copy
+throughput-eco:
+	@rm -rf $(THROUGHPUT_COPY)
+	@eco/apply.sh $(THROUGHPUT_COPY)
+	@mkdir -p $(VERIFY)/throughput_eco
+	@FLOW_HOME=$(FLOW_HOME) REPO_ROOT=$(REPO)/$(THROUGHPUT_COPY) \
+	    $(THROUGHPUT_COPY)/tests/sim/throughput.sh $(VERIFY)/throughput_eco

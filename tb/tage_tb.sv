@@ -1729,6 +1729,171 @@ module tage_tb;
     drain_and_check();
   endtask
 
+  // Test mode
+  // The target is always looked up after the same fixed lookups from a reset, or after a
+  // redirect to the head before it, so it keeps one index and tag in every table.
+  task automatic lookup_mode_prefix();
+    logic [39:0] addr [5];
+    logic [4:0] taken;
+    int number;
+    addr = '{40'h0_2E51C, 40'h0_8A3F1, 40'h0_47B06, 40'h1_0C9D3, 40'h0_63A29};
+    taken = 5'b01101;
+    for (int i = 0; i < 5; i++) lookup_block(addr[i], taken[i], number);
+    run_cycles(RESPONSE_CYCLES + 3);
+  endtask
+
+  // Look up a block with the model comparison off
+  task automatic unchecked_lookup(input logic [39:0] addr, input logic taken,
+                                  output logic [47:0] pred, output logic [8:0] ptr);
+    int number;
+    int request;
+    int answers;
+    lookup_block(addr, taken, number);
+    request = cycle - 1;
+    answers = 0;
+    pred = '0;
+    ptr = '0;
+    while (cycle <= request + RESPONSE_CYCLES + 3) begin
+      step();
+      if (rsp_valid === 1'b1 && cycle - 1 == request + RESPONSE_CYCLES) begin
+        pred = rsp_pred;
+        ptr = rsp_ptr;
+        answers++;
+      end else if (rsp_valid !== 1'b0) begin
+        check_failed($sformatf("rsp_valid %b %0d cycles after the request of cycle %0d", rsp_valid,
+                               cycle - 1 - request, request));
+      end
+    end
+    if (answers == 0) check_failed($sformatf("no response to the request of cycle %0d", request));
+  endtask
+
+  // Offer updates that would rewrite the target's words
+  task automatic queue_mode_updates(input logic [39:0] target, input logic [8:0] ptr);
+    send_queue.push_back(update_packet(target, ptr, 4'hF, 4'b1001, 4'hF, 4'b0110));
+    for (int k = 1; k < 4; k++) begin
+      send_queue.push_back(update_packet(target ^ index_neighbour(k), ptr, 4'hF, 4'(random_word()), 4'hF, 4'h0));
+    end
+  endtask
+
+  task automatic run_test_mode();
+    logic [39:0] target;
+    logic [39:0] other;
+    logic [8:0] start_head;
+    logic [8:0] target_ptr;
+    logic [47:0] recorded;
+    logic [47:0] pred;
+    logic [8:0] ptr;
+    int shift_length [4];
+    int capture_length [4];
+    int number;
+
+    traffic_defaults();
+    source = SOURCE_NONE;
+    update_auto = 1'b0;
+    target = 40'h0_5B2E7;
+    other = target ^ 40'h2;
+    shift_length = '{260, 37, 53, 20};
+    capture_length = '{1, 48, 2, 64};
+
+    // Allocate the target from a functional reset
+    apply_reset(4);
+    run_through_sweep();
+    lookup_mode_prefix();
+    start_head = bench_head;
+    lookup_and_wait(target, 1'b1, number);
+    target_ptr = blocks[number % RECORDS].ptr;
+    if (slots_with_provider(number, 4'd0) != 4'hF) check_failed("the target hits before its allocation");
+    repeat (2) send_queue.push_back(update_packet(target, target_ptr, 4'hF, 4'b0110, 4'hF, 4'b1001));
+    wait_idle();
+    redirect_to(start_head);
+    lookup_and_wait(target, 1'b1, number);
+    recorded = blocks[number % RECORDS].pred;
+    if (slots_with_provider(number, 4'd0) != 4'h0) check_failed("the target has no tagged hit in some slot");
+    $display("cycle %0d: target %h, pointer %0d, providers %0d %0d %0d %0d", cycle, target, target_ptr,
+             provider_of(recorded, 0), provider_of(recorded, 1), provider_of(recorded, 2), provider_of(recorded, 3));
+
+    // Read the other block last on the target's side
+    // Its index differs from the target's in every table, so its words are the swept zeros,
+    // and the target's tag is not zero because the target missed before its allocation.
+    run_cycles(8);
+    redirect_to(start_head);
+    lookup_and_wait(other, 1'b1, number);
+    run_cycles(RESPONSE_CYCLES);
+
+    // Stop the model comparison, since the model has no test_mode
+    checking = 1'b0;
+    pending_number.delete();
+    pending_cycle.delete();
+    test_mode = 1'b1;
+    run_cycles(4);
+
+    // Look up the target against the banks' last read data
+    redirect_to(start_head);
+    unchecked_lookup(target, 1'b1, pred, ptr);
+    $display("cycle %0d: target in test mode, pointer %0d, prediction %h", cycle, ptr, pred);
+    if (ptr !== target_ptr) check_failed($sformatf("rsp_ptr %0d in test mode, expected %0d", ptr, target_ptr));
+    if (pred !== '0) check_failed("the target hit in test mode, so a bank was read");
+
+    // Capture lookups and writing updates
+    queue_mode_updates(target, target_ptr);
+    source = SOURCE_POOL;
+    lookup_permille = 500;
+    run_cycles(120);
+    source = SOURCE_NONE;
+    wait_idle();
+
+    // Look up the target again with the engine idle
+    redirect_to(start_head);
+    unchecked_lookup(target, 1'b1, pred, ptr);
+    $display("cycle %0d: target after capture traffic, prediction %h", cycle, pred);
+    if (pred !== '0) check_failed("the target hit after capture traffic in test mode, so a bank was read");
+
+    // Shift random patterns and capture in turn
+    for (int round = 0; round < 4; round++) begin
+      source = SOURCE_NONE;
+      step();
+      scan_en = 1'b1;
+      repeat (shift_length[round]) begin
+        scan_in = random_word();
+        step();
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+      queue_mode_updates(target, bench_head);
+      source = SOURCE_POOL;
+      run_cycles(capture_length[round]);
+      $display("cycle %0d: %0d shift and %0d capture cycles", cycle, shift_length[round], capture_length[round]);
+    end
+
+    // Reset with test_mode still high
+    // The sweep's writes are gated as well, so the tables keep the target's words. The
+    // sweep end is known only once the release cycle has been sampled.
+    source = SOURCE_NONE;
+    send_queue.delete();
+    run_cycles(RESPONSE_CYCLES + 3);
+    pending_number.delete();
+    pending_cycle.delete();
+    apply_reset(4);
+    step();
+    run_through_sweep();
+    run_cycles(2);
+    test_mode = 1'b0;
+    run_cycles(2);
+
+    // Replay the sequence
+    lookup_mode_prefix();
+    checking = 1'b0;
+    pending_number.delete();
+    pending_cycle.delete();
+    unchecked_lookup(target, 1'b1, pred, ptr);
+    $display("cycle %0d: target after the reset in test mode, pointer %0d, providers %0d %0d %0d %0d", cycle, ptr,
+             provider_of(pred, 0), provider_of(pred, 1), provider_of(pred, 2), provider_of(pred, 3));
+    if (ptr !== target_ptr || pred !== recorded) begin
+      check_failed($sformatf("target prediction %h pointer %0d after the reset in test mode, expected %h and %0d",
+                             pred, ptr, recorded, target_ptr));
+    end
+  endtask
+
   // Drive and observe every cycle
   initial begin
     wait (started);
@@ -1848,6 +2013,7 @@ module tage_tb;
       "config": run_config();
       "directed": run_directed();
       "random": run_random();
+      "test_mode": run_test_mode();
       default: check_failed($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
