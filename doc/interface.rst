@@ -140,9 +140,12 @@ Rules for the fetch unit
   Past that, the update may train entries of another history.
 * Keep ``upd_valid`` and ``upd_data`` stable until the packet is taken, or
   until a reset. After a reset, offer no packet for a block looked up before
-  it, because the history it points to is cleared.
+  it or in the first cycle after it (``r``). The history of the one is
+  cleared, and that of the other is overwritten before its packet can be
+  taken.
 * Hold ``rst_n`` low for at least 2 cycles. A request taken in cycle ``n``
-  is answered only when ``rst_n`` stays high up to cycle ``n + 3``.
+  is answered in cycle ``n + 5`` exactly when ``rst_n`` stays high up to
+  cycle ``n + 3``, so its response can come while ``rst_n`` is low.
 
 Requests that meet
 ------------------

@@ -290,24 +290,44 @@ Throughput and bounds
 Under full lookup load one side of every table is free each cycle. An update
 that changes a word needs one read and one drain on its own side, and the
 sides of updates follow those of the lookups, because they are the same
-blocks. With a share ``f`` of lookups on the busier side, updates that all
-write have ``3(1 - f)`` free cycles on that side in every three cycles and
-need ``2f``, so one update in three cycles holds only for ``0.4 <= f <= 0.6``.
-A trained loop, whose history and indices repeat, shares its reads with its
-own lookups and leaves its words unchanged, so it reaches the same rate at
-any side mix.
+blocks. An update whose side the lookups keep busy waits for a steal cycle,
+in which the lookup in L1 reads no bank. The block therefore does not meet
+one update in three cycles with every lookup reading its banks. The rates
+below were measured by ``make throughput`` on the RTL at 8 and 12 tables,
+seeds 1 to 5, with a lookup in every cycle and every slot conditional. In
+the side-mix rows half of the slots are mispredicted and each packet is
+offered for the oldest retired block within 64 lookups.
+
+=============================================  ================  ==================
+Workload                                       Cycles an update  Lookups in steal
+                                                                 cycles
+=============================================  ================  ==================
+Sides 50:50, a writing update every 3 cycles   3.00 (offered)    2.1% to 2.6%
+70% of blocks on one side                      2.59 to 2.67      24.0% to 24.9%
+80% on one side                                3.12 to 3.21      29.2% to 30.0%
+90% on one side                                3.77 to 3.89      33.6% to 34.4%
+100% on one side                               4.51 to 4.56      38.0% to 38.4%
+Trained loops of 1 to 8 blocks on one side     1.21 to 4.16      0% to 33.3%
+=============================================  ================  ==================
+
+Only loops of 1 to 3 blocks meet one update in three cycles with no steal
+cycle. A lookup in a steal cycle reports no tagged hit.
 
 Between two issues the engine spends at most ``W + 1`` cycles waiting for its
-side, 2 cycles on a same-word hazard and ``W + 1`` cycles on a stall, where
-``W`` is the threshold. A packet leaves U0 at most 8 cycles after the one
-ahead of it while the queue holds more than 8, and at most 12 cycles after
-otherwise. A packet behind 16 others therefore reaches U0 within ``8 * 8 + 9 *
-12 + 2 = 174`` cycles of being offered.
+side and 2 cycles on a same-word hazard, where ``W`` is the threshold. Each
+update still in U3 to U5 can also stall at U5 in its turn, for at most ``W +
+1`` cycles. A gap can therefore hold up to three stalls, but each update
+stalls only once, so ``n`` consecutive issues hold at most ``n + 2``. A run
+of ``n`` packets leaves U0 within ``8n + 6`` cycles while the queue holds
+more than 8, and within ``12n + 10`` cycles otherwise. Counting one stall in
+each gap and two more at ``W = 4``, a packet behind 16 others reaches U0
+within ``8 * 8 + 9 * 12 + 2 * 5 + 2 = 184`` cycles of being offered, or of
+cycle ``r + 257`` for a packet offered before that cycle.
 
 The update engine recomputes a block's history from the ring, which keeps a
 block's 256 bits only until 256 further lookups. The fetch unit must
 therefore offer a block's update packet within 64 lookups of the block's
-lookup, and with that every update reaches U0 within ``64 + 174 = 238``
+lookup, and with that every update reaches U0 within ``64 + 184 = 248``
 lookups. An update that reaches U0 later trains entries of another history,
 which costs accuracy and nothing else.
 
@@ -340,14 +360,15 @@ no asynchronous input and no clock-domain crossing. ``scan_en`` and
 Every bank has its own clock gate, whose enable is the bank's access and also
 drives its ``ce_in``. Every pipeline stage register group, the queue entries
 and the write-buffer entries have clock gates. ``test_mode`` forces every
-bank's clock gate off, so neither shift nor capture writes the tables.
+bank's clock gate off, so neither shift nor capture writes the tables. A
+buffered word whose bank is free in test mode is released unwritten and lost.
 ``scan_en`` drives the test enable of every register clock gate and the scan
 enable of every scan flop.
 
 The clock tree is fed from ``clk`` on the west edge to one root in the middle
 of the north band, and ``clock_tree_synthesis`` balances everything below it,
 clock gates included, so that the registers at the 184 north-edge ports
-arrive within 30 ps of their mean.
+arrive within 5% of the period (58.8 ps) of the mean register arrival.
 
 Full scan uses ``SDFHx*`` flops in 32 chains of at most 400 flops, stitched by
 location after placement. ``SDFH`` has only an inverted output, so a chain
