@@ -2,9 +2,10 @@
 #
 # Sign-off's routing check can name a spacing marker that the detailed
 # router did not report. The nets that such a marker names (NETS, one a
-# line, '#' for comments) lose their wires here and are routed again with
-# every other wire held (::eco::detailed_route), so that the router meets
-# both sides as its own routes. Nothing else changes: no cell is added,
+# line, '#' for comments; none when no marker was found) lose their wires
+# here and are routed again with every other wire held
+# (::eco::detailed_route), so that the router meets both sides as its own
+# routes. Nothing else changes: no cell is added,
 # moved or resized.
 
 source $::env(REPO_ROOT)/flow/scripts/common.tcl
@@ -33,7 +34,17 @@ foreach line [split [read $fh] "\n"] {
     lappend nets $net
 }
 close $fh
-if {![llength $nets]} { ::flow::fail "$nets_file names no net" }
+
+# Pass the database through when the list names no net
+if {![llength $nets]} {
+    puts "drc_fix: $nets_file names no net, so the database passes through unchanged"
+    write_db $out_db
+    close [open $work.nets.txt w]
+    ::flow::write_report $report [dict create fix_nets_rerouted 0 \
+        fix_seconds [expr {[clock seconds] - $start_time}]]
+    exit 0
+}
+
 set cleared [::eco::destroy_wires $nets]
 if {$cleared != [llength $nets]} { ::flow::fail "only $cleared of [llength $nets] named nets had wires" }
 
