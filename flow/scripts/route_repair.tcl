@@ -61,16 +61,17 @@ if {$phase eq "apply"} {
     }
     dict set fig applied_swaps $swapped
 
-    # Upsize register clock gates that drive many clock pins straight
+    # Find register clock gates that drive many clock pins straight
     # The clock-tree stage puts a late port register's sinks straight on its
-    # gate's output (an ICGx2). On the r17 layout one such gate drove 22
+    # gate's output (an ICGx2). On the r17 layout one such gate drove 20
     # flops over 16 x 22 um: 80 ps of clock slew at the typical corner,
     # against sign-off's 60 ps. As an ICGx4, the bank gates' size, it read
     # under 50 ps on the same wires, and its flops' clock came 18 ps
-    # earlier, which the hold pass below covers. The ECO round places it.
+    # earlier, which the hold pass of the ECO round covers. The gates are
+    # resized in that round, after its snapshot, so that it places them.
     set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
     set gate_sink_limit 16
-    set gates_upsized 0
+    set gates {}
     foreach inst [$block getInsts] {
         if {![string match ICGx2_ASAP7_75t_* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
@@ -83,14 +84,10 @@ if {$phase eq "apply"} {
             if {[[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
         }
         if {$buffers || $sinks <= $gate_sink_limit} continue
-        puts "route_repair: [$inst getName] drives $sinks clock pins straight, now [$gate_master getName]"
-        set keep [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst swapMaster $gate_master
-        $inst setDoNotTouch $keep
-        incr gates_upsized
+        puts "route_repair: [$inst getName] drives $sinks clock pins straight"
+        lappend gates $inst
     }
-    dict set fig clock_gates_upsized $gates_upsized
+    dict set fig clock_gates_upsized [llength $gates]
 
     # Count what the swaps leave
     set slews [sta::max_slew_violation_count]
@@ -117,9 +114,17 @@ if {$phase eq "apply"} {
     dict set fig eco_hold_endpoints $hold_short
     puts "route_repair: $swapped swaps applied; $slews slew, $caps capacitance violations and $hold_short hold endpoints under $hold_margin ps left"
 
-    if {$slews + $caps + $hold_short + $gates_upsized > 0} {
+    if {$slews + $caps + $hold_short + [llength $gates] > 0} {
         set snapshot [::eco::snapshot]
         ::eco::open_route $work
+
+        # Upsize the gates found above
+        foreach inst $gates {
+            set keep [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster $gate_master
+            $inst setDoNotTouch $keep
+        }
 
         # Repair slew, load and hold
         ::set_dont_use *_ASAP7_75t_SL
