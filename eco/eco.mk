@@ -164,7 +164,8 @@ eco-final: eco-fix
 	@cat $(ECO_PD)/tage_eco.touched.txt $$(ls $(ECO_PD)/tage_eco_repair*.touched.txt 2>/dev/null) \
 	    | sort -u > $(ECO_FINAL)/tage_eco.touched.txt
 	@touch $(ECO_RELEASE)
-	@{ cat $(ECO_RELEASE); sed -e '/^#/d' -e '/^[[:space:]]*$$/d' $(ECO_FIX_NETS); } | sort -u > $(ECO_FINAL)/tage_eco.released.txt
+	@{ cat $(ECO_RELEASE) $$(ls $(ECO_PD)/tage_eco_repair*.release.txt 2>/dev/null); \
+	    sed -e '/^#/d' -e '/^[[:space:]]*$$/d' $(ECO_FIX_NETS); } | sort -u > $(ECO_FINAL)/tage_eco.released.txt
 	@python3 eco/wire_check.py $(ECO_BASE_DEF) $(ECO_FINAL)/tage_eco.def --touched $(ECO_FINAL)/tage_eco.touched.txt \
 	    --released $(ECO_FINAL)/tage_eco.released.txt --report $(ECO_FINAL)/tage_eco.wires.txt | tee $(ECO_FINAL)/tage_eco.wire_check.txt; exit $${PIPESTATUS[0]}
 

@@ -44,9 +44,26 @@ route: cts
 	@cat $(PD)/5_route.rpt
 
 # $(call repair_pass,IN_DB,OUT_DB,PREFIX,ENV): one pass of the repair script,
-# its analyse and apply phases, with reports and logs named after PREFIX
+# its analyse and apply phases, with reports and logs named after PREFIX.
+# Where the apply phase's route leaves markers on held nets (exit code 3),
+# those nets are added to PREFIX.release.txt, lose their wires and are
+# routed again in a fresh apply session, at most REPAIR_ATTEMPTS times.
+REPAIR_ATTEMPTS ?= 4
 define repair_pass
-for phase in analyse apply; do $(OR_ENV) IN_DB=$(1) OUT_DB=$(2) REPORT=$(3).rpt SDC=constraints/func.sdc SWAPS=$(3).swaps PHASE=$$phase LOG=$(3)_$$phase.log $(4) $(TIMED) -o $(3)_$$phase.time $(call run_or,$(SCRIPTS)/route_repair.tcl,$(3)_$$phase.log) || exit 1; done
+rm -f $(3).release.txt; \
+$(OR_ENV) IN_DB=$(1) OUT_DB=$(2) REPORT=$(3).rpt SDC=constraints/func.sdc SWAPS=$(3).swaps PHASE=analyse LOG=$(3)_analyse.log $(4) $(TIMED) -o $(3)_analyse.time $(call run_or,$(SCRIPTS)/route_repair.tcl,$(3)_analyse.log) || exit 1; \
+cp $(3).rpt $(3).analyse.rpt; \
+for attempt in $$(seq $(REPAIR_ATTEMPTS)); do \
+    cp $(3).analyse.rpt $(3).rpt; \
+    $(OR_ENV) IN_DB=$(1) OUT_DB=$(2) REPORT=$(3).rpt SDC=constraints/func.sdc SWAPS=$(3).swaps PHASE=apply LOG=$(3)_apply.log $(4) \
+        $(TIMED) -o $(3)_apply.time $(OR_RUN) $(SCRIPTS)/route_repair.tcl > $(3)_apply.log 2>&1; status=$$?; \
+    if [[ $$status == 3 && $$attempt -lt $(REPAIR_ATTEMPTS) ]]; then \
+        cp $(3)_apply.log $(3)_apply.$$attempt.log; \
+        cat $(3).blocking.txt >> $(3).release.txt && sort -u -o $(3).release.txt $(3).release.txt; \
+        echo "repair: apply attempt $$attempt left markers on held nets; $$(wc -l < $(3).release.txt) released for the next"; \
+        continue; fi; \
+    [[ $$status == 0 ]] || { tail -40 $(3)_apply.log; echo "failed: see $(3)_apply.log"; exit 1; }; \
+    break; done
 endef
 
 # Repair what remains on the routed database

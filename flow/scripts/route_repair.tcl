@@ -118,6 +118,22 @@ if {$phase eq "apply"} {
         set snapshot [::eco::snapshot]
         ::eco::open_route $work
 
+        # Release the held nets that an earlier attempt's markers named
+        # They lose their wires and are routed again with the touched nets
+        # (flow/backend.mk).
+        set released 0
+        if {[file exists $work.release.txt]} {
+            set fh [open $work.release.txt]
+            foreach name [split [read $fh] "\n"] {
+                if {$name eq ""} continue
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { ::flow::fail "release list names $name, which is not in the block" }
+                incr released [::eco::destroy_wires [list $net]]
+            }
+            close $fh
+        }
+        dict set fig repair_nets_released $released
+
         # Upsize the gates found above
         foreach inst $gates {
             set keep [$inst isDoNotTouch]
