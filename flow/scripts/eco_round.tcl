@@ -143,6 +143,73 @@ proc ::eco::touched_nets {placed wiring} {
     return $touched
 }
 
+# Nets whose wires cross the given cells on the layers of their own shapes
+# A held wire is a fixed shape to the router, which reported no marker where
+# one ran over the M2 inside of a clock gate resized to ICGx4; sign-off's
+# LVS found the short (runs/r17). A net with a wire on M1 or M2 over a new,
+# resized or moved cell, on a layer that the cell's master uses, is touched
+# as well; nets already listed are skipped.
+proc ::eco::crossing_nets {names skip} {
+    set block [::flow::block]
+    set boxes {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        set layers [dict create]
+        foreach obs [$master getObstructions] {
+            if {[$obs getTechLayer] ne "NULL"} { dict set layers [[$obs getTechLayer] getName] 1 }
+        }
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[$geometry getTechLayer] ne "NULL"} { dict set layers [[$geometry getTechLayer] getName] 1 }
+                }
+            }
+        }
+        set layers [lsearch -all -inline -regexp [dict keys $layers] {^M[12]$}]
+        if {![llength $layers]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $layers]
+    }
+    if {![llength $boxes]} { return {} }
+    set known [dict create]
+    foreach net $skip { dict set known [$net getName] 1 }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $known [$net getName]]} continue
+        set hit 0
+        $itr begin $wire
+        while {!$hit && [$itr getNextPath $path]} {
+            while {!$hit && [$itr getNextShape $item]} {
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape getTechLayer] getName]]
+                }
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2 cell_layers
+                    if {[$shape xMin] >= $x2 || [$shape xMax] <= $x1 || [$shape yMin] >= $y2 || [$shape yMax] <= $y1} continue
+                    foreach layer $layers {
+                        if {$layer in $cell_layers} { set hit 1 }
+                    }
+                    if {$hit} break
+                }
+            }
+        }
+        if {$hit} { lappend found $net }
+    }
+    puts "eco: [llength $found] more nets have wires over [llength $boxes] changed cells on their layers"
+    return $found
+}
+
 # Destroys the wires of the given nets, returning how many had wires
 proc ::eco::destroy_wires {nets} {
     set count 0
@@ -486,6 +553,13 @@ proc ::eco::close_route {snapshot work} {
     legalize $placed
     lassign [changed_cells $placed] new resized moved removed
     set touched [touched_nets $placed $wiring]
+    set grown {}
+    foreach name $resized {
+        set before [[ord::get_db] findMaster [lindex [dict get $placed $name] 1]]
+        set inst [[::flow::block] findInst $name]
+        if {[$before getWidth] != [[$inst getMaster] getWidth]} { lappend grown $name }
+    }
+    set touched [concat $touched [crossing_nets [lsort -unique [concat $new $grown $moved]] $touched]]
     set fh [open $work.touched.txt w]
     foreach net $touched { puts $fh [$net getName] }
     close $fh
