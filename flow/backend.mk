@@ -25,7 +25,7 @@ CORNERS     := slow fast
 # Each stage's wall time and peak memory go to its .time file.
 TIMED       := /usr/bin/time -f "elapsed %e s, peak %M kB"
 
-.PHONY: cts route route-repair final clock-report clock-report-eco clock-report-bad bumps
+.PHONY: cts route route-repair route-fix final clock-report clock-report-eco clock-report-bad bumps
 
 cts: place
 	@$(STAGE) cts $(STAMPS)/cts $(CTS_DB) "$(TOOLS_KEY)" \
@@ -75,11 +75,23 @@ route-repair: route
 	    bash -c '$(call repair_pass,$(ROUTE_DB),$(REPAIR_DB),$(PD)/5_1_repair)'
 	@cat $(PD)/5_1_repair.rpt
 
+# Late fix on the repaired database: the nets in FIX_NETS, which sign-off's
+# routing check named, lose their wires and are routed again with every
+# other wire held (eco/drc_fix.tcl, as the ECO's late fix)
+FIX_NETS    := flow/drc_fix_nets.txt
+FIX_DB      := $(PD)/5_2_fix.odb
+route-fix: route-repair
+	@$(STAGE) route-fix $(STAMPS)/route-fix $(FIX_DB) "$(TOOLS_KEY)" \
+	    $(REPAIR_DB) $(FIX_NETS) $(COMMON_TCL) eco/drc_fix.tcl $(SCRIPTS)/eco_round.tcl -- \
+	    bash -c '$(OR_ENV) IN_DB=$(REPAIR_DB) OUT_DB=$(FIX_DB) REPORT=$(PD)/5_2_fix.rpt NETS=$(FIX_NETS) \
+	        THREADS=$(THREADS) $(TIMED) -o $(PD)/5_2_fix.time $(call run_or,eco/drc_fix.tcl,$(PD)/5_2_fix.log)'
+	@cat $(PD)/5_2_fix.rpt
+
 # The sign-off configuration reads its copies under build/final.
-final: route-repair
+final: route-fix
 	@$(STAGE) final $(STAMPS)/final $(FINAL_GDS) "$(TOOLS_KEY) $(shell klayout -v 2>/dev/null)" \
-	    $(REPAIR_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
-	    bash -c '$(OR_ENV) IN_DB=$(REPAIR_DB) OUT_DB=$(FINAL_DB) REPORT=$(PD)/6_final.rpt \
+	    $(FIX_DB) constraints/func.sdc $(COMMON_TCL) $(FINAL_TCL) -- \
+	    bash -c '$(OR_ENV) IN_DB=$(FIX_DB) OUT_DB=$(FINAL_DB) REPORT=$(PD)/6_final.rpt \
 	        TIMING=$(PD)/6_final_timing.rpt SDC=constraints/func.sdc \
 	        $(TIMED) -o $(PD)/6_final.time $(call run_or,$(SCRIPTS)/finish.tcl,$(PD)/6_final.log)'
 	@mkdir -p $(SIGNOFF_DIR)
