@@ -311,7 +311,7 @@ Trained loops of 1 to 8 blocks on one side     1.21 to 4.16      0% to 33.3%
 =============================================  ================  ==================
 
 Only loops of 1 to 3 blocks meet one update in three cycles with no steal
-cycle. A lookup in a steal cycle reports no tagged hit.
+cycle at every seed. A lookup in a steal cycle reports no tagged hit.
 
 Between two issues the engine spends at most ``W + 1`` cycles waiting for its
 side and 2 cycles on a same-word hazard, where ``W`` is the threshold. Each

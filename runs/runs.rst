@@ -235,6 +235,18 @@ detailed routing, which the runs from r07 on reached.
      - 0
      - 0 router markers, DRC and LVS pass
 
+   * - :doc:`r17_sram_check_derate`
+     - 5167794 (layout from an empty build folder), 12c237f, 4e8fee5, 6095eb2
+     - the original laid out again under the SRAM check derate; sign-off failed it on clock slew at TT, then on a short inside the resized clock gate and one M3 corner spacing, each fixed by a scripted stage on the routed database; SIGNOFF PASS for ``tage`` at 6095eb2; the ECO not run
+     - 8
+     - 54,858 placed (sign-off)
+     - not recorded
+     - +11.4 (sign-off)
+     - 0 (sign-off)
+     - +0.8 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
 

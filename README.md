@@ -8,39 +8,53 @@ blocks, allocating on a mispredict (up to two entries in the ECO database). Each
 SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
-Release 1.1 is commit fefe5fc. At that commit one `make signoff`, run in
-a fresh clone whose build folder started empty (run r16, 3 h 56 min on
-15 cores), gives SIGNOFF PASS for the original design `tage` (28 checks
-passed) and for its two-entry allocation ECO `tage_eco` (28 passed,
-`eco_changed_pct` 1.9233), and the project's own checks pass on both
-databases. The original's final database is byte-identical to release
-1.0's. The ECO keeps the outline, pins, pin order, macros, the place of
-every unchanged cell and the wires of every net that it does not touch:
-it routes only the touched nets, with every kept wire held as fixed
-special wiring (runs/r15). `make signoff` exits with an error at that
-commit, from `make eco-paths` alone: 14 of the 30 worst unchanged paths
-moved by more than 0.1 ps, at most 2.36 ps at FF, because new wires run
-beside kept clock tree nets (runs/r16, and the open list below).
+The constraints now derate the SRAM's setup and hold checks by 10%, as the
+specification (Timing budgets) states, so both databases must be laid out
+and signed off again. At HEAD the original is signed off and the ECO is
+not yet built, so no release is declared there (runs/r17):
 
-Release 1.0 is commit 23c94d6 (run r13). Its ECO kept the place of every
-unchanged cell but routed every net again.
+- The original was laid out again from an empty build folder at 5167794.
+  Sign-off failed it on one item, 20 flop clock pins at 80.3 ps of slew at
+  the typical corner (limit 60 ps), all on one clock gate that the clock
+  tree stage had left without buffers.
+- The repair stage now resizes such gates to `ICGx4` in its ECO round
+  (12c237f). Sign-off of that database passed the clock slew but failed
+  LVS, routing and DRC on two spots: a held wire over the M2 inside of the
+  resized gate, and one M3 corner spacing between a held net and a new one
+  that the router did not report.
+- Since 4e8fee5 the round also routes again the nets whose wires cross a
+  new or widened cell, and since 6095eb2 a late fix stage routes again the
+  two nets of the corner spacing (`make route-fix`). The sign-off command
+  then gives SIGNOFF PASS for the original (27 passed; setup +11.4 ps at
+  SS, hold +0.8 ps at FF, clock slew 53.4 ps at TT, port registers 41.5 ps
+  from the mean, IR drop 2.08%, 65.6 mW), and the layout checker, the
+  clock report, the scan shift simulation and the four-state reset
+  simulation pass on it. That sign-off ran in a second clone at 6095eb2
+  whose stages up to the route came by content hash from the build at
+  5167794, not in one `make signoff` from an empty folder.
+- The two-entry allocation ECO has not been run on the new original, so
+  `tage_eco` has no database and no sign-off at HEAD.
 
-After release 1.1, commit ccc4388 changed the ECO's detailed route: the
-376 held tree nets with the clock rule keep its double spacing from new
-wires. The worst unchanged path then moved 0.72 ps. With the late fix's
-list renamed for that route, the sign-off command gives SIGNOFF PASS
-for that ECO too (28 passed, setup +10.4 ps at SS, hold +1.1 ps at FF),
-in a copy of the clean clone's stages, not in a release run (runs/r16;
-picture `runs/placed_tage_eco_r16.png`).
+Release 1.1 is commit fefe5fc and the last one signed off, under the
+earlier constraints, whose SRAM checks carried no derate. At that commit
+one `make signoff`, run in a fresh clone whose build folder started empty
+(run r16), gives SIGNOFF PASS for the original design `tage` and for its
+two-entry allocation ECO `tage_eco` (`eco_changed_pct` 1.9233), with the
+project's own checks passing on both, and fails `make eco-paths` alone (14
+of the 30 worst unchanged paths moved by up to 2.36 ps). Release 1.0 is
+commit 23c94d6 (run r13), whose ECO routed every net again.
 
-![Placed cells of the original by unit, run r14](runs/placed_tage.png)
+![Placed cells of the original of run r17, after the repair stage's gate resize](runs/placed_tage_r17.png)
+
 
 ## Targets
 
-Every layout figure is from the sign-off command. The original's are
-from run r13 and equal run r16's, whose final database is byte-identical;
-the ECO's are release 1.1's, from run r16 on a database byte-identical to
-run r15's. Release 1.0's ECO is compared in the next table.
+The layout figures are release 1.1's, from the sign-off command under the
+constraints of that release, whose SRAM checks carried no derate; those of
+HEAD's layout are in runs/r17. The original's are from run r13 and equal
+run r16's, whose final database is byte-identical; the ECO's are from run
+r16 on a database byte-identical to run r15's. The update throughput rows
+are of the RTL at HEAD. Release 1.0's ECO is compared in the next table.
 
 | Target | Limit | Original (`tage`) | ECO (`tage_eco`) |
 |---|---|---|---|
@@ -51,7 +65,8 @@ run r15's. Release 1.0's ECO is compared in the next table.
 | Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.1 ps worst (clock report and sign-off) | 41.0 ps |
 | Register skew | none stated | 107.3 ps at SS, mean insertion 368.4 ps (clock report) | 107.2 ps, mean insertion 372.2 ps |
 | Lookup latency | at most 6 cycles | 5 cycles in every bench run | 5 cycles |
-| Update throughput | one update in 3 cycles under full lookup load | 2.20 cycles (workload); streams 1.42 to 3.00 | 2.17 cycles; streams 1.58 to 3.00 |
+| Update throughput | one update in 3 cycles under full lookup load, at any mix of blocks on the two bank sides | **missed**: 4.51 to 4.56 cycles with every block on one side (`make throughput`, 8 and 12 tables, seeds 1 to 5); 2.20 cycles in the bench workload | **missed**: 4.90 to 4.94 cycles (`make throughput-eco`); 2.17 in the bench workload |
+| Lookups with a tagged prediction | every lookup; updates take only the bank that the lookup leaves free | **missed**: 38.0% to 38.4% of lookups fall in steal cycles and report no tagged hit with every block on one side, 2.1% to 2.6% with the sides shared equally and a writing update every 3 cycles | **missed**: 38.9% to 39.2%, and 2.2% to 2.6% |
 | Size | about 48,000 cells | 51,168 cells (synthesis), 55,009 placed, 16 SRAMs at 8 tables | 50,940 (patched synthesis), 55,361 placed |
 | Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final | unchanged, 57.3% final (layout checker, r16) |
 | Vt mix | SLVT at most 25% of cells | 17.3% of 55,009 cells (layout checker) | 17.8% of 55,361 |
@@ -113,7 +128,7 @@ replaces or repeats a check of `signoff`.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving its database under `build/flow/` |
 | `make check`, `make check-bad` | the floorplan and scan checker, and the cases under `tests/cases/` on which it must fail |
 | `make early` | `signoff run --early` on the globally placed database |
-| `make cts`, `make route`, `make route-repair`, `make final` | clock tree, routing, the repair stage on the routed database, and the final database, netlist, SDC, SPEF, GDS and picture |
+| `make cts`, `make route`, `make route-repair`, `make route-fix`, `make final` | clock tree, routing, the repair stage on the routed database (threshold-voltage swaps, then an ECO round for slew, hold and clock gates that drive many pins straight), the late fix that routes again the nets in `flow/drc_fix_nets.txt` (named by sign-off's routing check), and the final database, netlist, SDC, SPEF, GDS and picture |
 | `make signoff` | `make signoff-original` (the sign-off command on the final layout, then the layout checker, the clock report, the scan shift simulation and the four-state reset simulation), then `make signoff-eco` (the same on the ECO database, in the patched copy) |
 | `make scan-sim`, `make xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on its case |
 | `make eco-bench` | the ECO's patches applied to a copy, and the sign-off command's bench, coverage and mutants run on it (also in `make ci`) |
@@ -125,6 +140,7 @@ replaces or repeats a check of `signoff`.
 | `make eco-except`, `make eco-except-bad` | writes the removed and moved start cells into `signoff/tage_eco.toml` (`eco/frozen_except.py`); shows that check failing on a stale list (in `make ci`) |
 | `make views`, `make views-eco` | hand-off views of the original and the ECO database: GDS, abstract LEF, Liberty at the slow and the fast corner, netlist, SPEF, SDC for each mode (built, never committed) |
 | `make formal` | the proof that the surviving mutant is equivalent |
+| `make throughput`, `make throughput-eco` | the update rate and the share of lookups in steal cycles under full lookup load, at side mixes of 50% to 100%, trained loops of 1 to 8 blocks and balanced sides, at 8 and 12 tables (the second on the patched copy); both fail on the misses above and stay out of `make ci` |
 | `make pin-order` | regenerates `doc/pin_order.csv` from the final database |
 
 Each stage is redone when the content of its inputs changes. Runs use 8
@@ -166,8 +182,10 @@ Closed:
   reviews (DR1 to DR11) and of the two-entry allocation change (DR12 to
   DR22).
 - Full RTL at 8 tables, a reference model written from the specification,
-  and a testbench of 11 runs that compares every port with the model every
-  cycle. Bench, coverage and mutants pass in the sign-off command. The one
+  and a testbench of 12 runs that compares every port with the model every
+  cycle. Its `test_mode` run shows, through the outputs alone, that no SRAM
+  is read or written in shift, capture or a reset's sweep while `test_mode`
+  is high, and it fails on an RTL whose bank enable ignores `test_mode`. Bench, coverage and mutants pass in the sign-off command. The one
   surviving mutant (tage_tile.sv line 393) is proved equivalent by
   `make formal`.
 - Synthesis, floorplan, power grid, scan, placement, clock tree, routing,
@@ -236,7 +254,38 @@ Closed:
   byte-identical database); `eco-repair` runs passes until one changes
   nothing.
 
+- The SRAM's setup and hold checks carry the 10% derate in both modes
+  (`-cell_check`, 55 ps each), and sign-off's equivalence compares
+  `test_mode` free, holding `scan_en` only. The size check reads the locked
+  48,000 cells: the synthesized netlists (51,168 and 50,940 cells) are
+  within the 72,000 that it allows.
+- The update rate under full lookup load is measured at every side mix
+  (`make throughput`, `make throughput-eco`) and listed as missed below.
+
 Open:
+
+- Update throughput (`make throughput` fails, in `signoff/pending`): with
+  every block on one bank side an update takes 4.51 to 4.56 cycles (limit
+  3), and 38.0% to 38.4% of lookups fall in steal cycles and report no
+  tagged hit; with the sides shared equally 2.1% to 2.6% do. Trained loops
+  of 4 to 8 blocks reach up to 4.16 cycles. An update can read and drain
+  only where lookups leave its side free, and the side steal takes a
+  lookup's banks to bound that wait. Meeting both rates at every side mix
+  needs a change of the bank organisation, which was not made.
+- The new layout (runs/r17): the ECO has not been run on HEAD's original,
+  and the original's sign-off ran across several commits, not in one
+  `make signoff` from an empty build folder (see the top of this file).
+  The clock-tree stage still removes the buffers below a gate without a
+  slew check; the repair stage resizes such a gate after routing.
+  `flow/drc_fix_nets.txt` names the nets of one route of the original.
+- The ECO round of the repair stage adds buffers for slew that
+  `repair_design` reads under wire-load models, since the round gives it
+  no estimated parasitics (10 in r17's original).
+- The bench's `reset` run checks that a word written before a reset comes
+  back after the sweep with a lookup that falls in the release cycle, so
+  the check runs during the sweep and cannot fail. The bench also stops a
+  packet that is not taken within 174 cycles of its offer, a bound tighter
+  than the specification's 184 cycles to U0.
 
 - Unchanged paths (`make eco-paths`, fails): in release 1.1, 14 of the
   30 worst unchanged paths moved by more than 0.1 ps, at most 2.36 ps.
@@ -248,13 +297,13 @@ Open:
   released 12 tree nets; growing the others on M3 and up only ended in a
   short after the fourth attempt (runs/r16). Because of this miss, `make
   signoff-eco` and `make signoff` exit with an error.
-- The ECO of ccc4388 has had no release run and no `make views-eco`; the
-  release is still fefe5fc's ECO.
 - The detailed router leaves one corner-spacing marker between a new wire
   and a held one that only sign-off's routing check finds (M3 in r15, M4
-  in r16). `eco/drc_fix_nets.txt` names the pair of one route, so a
-  change that moves the ECO's route needs a sign-off run to name the
-  next pair; release 1.1 (fefe5fc) keeps r15's pair, HEAD names r16's.
+  in r16, M3 in r17's repair round on the original). `eco/drc_fix_nets.txt`
+  names the nets of one route, so a change that moves the ECO's route
+  needs a sign-off run to name the next pair. It names none at HEAD; the
+  pair of r15's route is in it at fefe5fc and that of r16's at e695657.
+  The original has no such late fix.
 - The route phase's global-route estimate read the ECO's new buffer chain
   at `u_engine.enable_mask[7]` about 100 ps faster than the extraction
   (-10.9 ps against -113.0 ps at SS). The repair closed it with 653
@@ -262,17 +311,14 @@ Open:
   cells, so repair did not stay in the changed cones and the cells beside
   them. The cause of the estimate's gap was not found.
 - Left from reading the r15 change: `eco/drc_fix.tcl` repeats the first
-  steps of `::eco::open_route`; and only the ECO's detail phase retries
-  when markers fall on held nets, not the repair round (it has not
-  arisen).
+  steps of `::eco::open_route`.
 - The first detailed-route attempt runs its full 20 passes although its
   count never fell below 42 after the twelfth (about 12 of its 25 min).
 - Register skew is 107.3 ps at SS (107.2 ps on the r15 ECO); the tree changes
   estimated in runs/r10_review were not built.
 - The per-layer global-route adjustments did not shorten detailed routing
-  and should go back to a flat 0.25 at the next route from the tree
-  (runs/r11); the r12 layout still uses them, since its route was kept.
-- The route stage (`flow/scripts/route.tcl`) keeps its own hold pass and
-  runs the resizer's threshold-voltage move under `set_dont_use` of SLVT
-  (one cell went to SLVT in r12). Both wait for the next route of the
-  original, since that stage hashes the file.
+  and should go back to a flat 0.25 (runs/r11). The route stage
+  (`flow/scripts/route.tcl`) keeps its own hold pass and runs the
+  resizer's threshold-voltage move under `set_dont_use` of SLVT. r17's
+  route was made without changing either, since its run took only the
+  changes of the constraints.
