@@ -65,7 +65,7 @@ are of the RTL at HEAD. Release 1.0's ECO is compared in the next table.
 | Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.1 ps worst (clock report and sign-off) | 41.0 ps |
 | Register skew | none stated | 107.3 ps at SS, mean insertion 368.4 ps (clock report) | 107.2 ps, mean insertion 372.2 ps |
 | Lookup latency | at most 6 cycles | 5 cycles in every bench run | 5 cycles |
-| Update throughput | one update in 3 cycles under full lookup load, at any mix of blocks on the two bank sides | **missed**: 4.51 to 4.56 cycles with every block on one side (`make throughput`, 8 and 12 tables, seeds 1 to 5); 2.20 cycles in the bench workload | **missed**: 4.90 to 4.94 cycles (`make throughput-eco`); 2.17 in the bench workload |
+| Update throughput | one update in 3 cycles under full lookup load, at any mix of blocks on the two bank sides | **missed**: 4.51 to 4.56 cycles with every block on one side (`make throughput` at 225b9c5, 8 and 12 tables, seeds 1 to 5); 2.20 cycles in the bench workload (sign-off, r17 at 6095eb2) | **missed**: 4.90 to 4.94 cycles (`make throughput-eco` at 225b9c5); 2.17 in the bench workload (`make eco-bench`, CI at d6aa51b) |
 | Lookups with a tagged prediction | every lookup; updates take only the bank that the lookup leaves free | **missed**: 38.0% to 38.4% of lookups fall in steal cycles and report no tagged hit with every block on one side, 2.1% to 2.6% with the sides shared equally and a writing update every 3 cycles | **missed**: 38.9% to 39.2%, and 2.2% to 2.6% |
 | Size | about 48,000 cells | 51,168 cells (synthesis), 55,009 placed, 16 SRAMs at 8 tables | 50,940 (patched synthesis), 55,361 placed |
 | Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final | unchanged, 57.3% final (layout checker, r16) |
