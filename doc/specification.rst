@@ -294,24 +294,32 @@ blocks. An update whose side the lookups keep busy waits for a steal cycle,
 in which the lookup in L1 reads no bank. The block therefore does not meet
 one update in three cycles with every lookup reading its banks. The rates
 below were measured by ``make throughput`` on the RTL at 8 and 12 tables,
-seeds 1 to 5, with a lookup in every cycle and every slot conditional. In
-the side-mix rows half of the slots are mispredicted and each packet is
-offered for the oldest retired block within 64 lookups.
+seeds 1 to 20, with a lookup in every cycle and every slot conditional. In
+the side-mix rows the addresses are random, half of the slots are
+mispredicted, and each packet is offered for the oldest retired block within
+64 lookups. In the balanced row the addresses are random, every slot is
+mispredicted, and each packet is offered once the one before it is taken and
+at least 3 cycles after that one was offered. In the loop rows the seed gives
+the blocks' addresses, and the figures are read after training.
 
 =============================================  ================  ==================
 Workload                                       Cycles an update  Lookups in steal
                                                                  cycles
 =============================================  ================  ==================
-Sides 50:50, a writing update every 3 cycles   3.00 (offered)    2.1% to 2.6%
-70% of blocks on one side                      2.59 to 2.67      24.0% to 24.9%
-80% on one side                                3.12 to 3.21      29.2% to 30.0%
-90% on one side                                3.77 to 3.89      33.6% to 34.4%
-100% on one side                               4.51 to 4.56      38.0% to 38.4%
-Trained loops of 1 to 8 blocks on one side     1.21 to 4.16      0% to 33.3%
+Sides 50:50, a writing update every 3 cycles   3.00 (offered)    2.1% to 2.8%
+70% of blocks on one side                      2.56 to 2.71      23.8% to 25.4%
+80% on one side                                3.09 to 3.25      29.0% to 30.4%
+90% on one side                                3.71 to 3.89      33.6% to 34.4%
+100% on one side                               4.49 to 4.59      37.9% to 38.4%
+Trained loops of 1 to 8 blocks on one side     1.00 to 4.68      0% to 33.3%
 =============================================  ================  ==================
 
-Only loops of 1 to 3 blocks meet one update in three cycles with no steal
-cycle at every seed. A lookup in a steal cycle reports no tagged hit.
+The figures hold for these workloads and are not bounds. They depend on the
+share of mispredicted slots, which sets how many updates write; on the
+blocks' indices, which set the same-word hazards and which updates share a
+block's lookup; and on when packets are offered. Only loops of 1 and 2 blocks
+meet one update in three cycles with no steal cycle at every seed. A lookup
+in a steal cycle reports no tagged hit.
 
 Between two issues the engine spends at most ``W + 1`` cycles waiting for its
 side and 2 cycles on a same-word hazard, where ``W`` is the threshold. Each
@@ -328,8 +336,9 @@ The update engine recomputes a block's history from the ring, which keeps a
 block's 256 bits only until 256 further lookups. The fetch unit must
 therefore offer a block's update packet within 64 lookups of the block's
 lookup, and with that every update reaches U0 within ``64 + 184 = 248``
-lookups. An update that reaches U0 later trains entries of another history,
-which costs accuracy and nothing else.
+lookups, or in cycle ``r + 259`` with its block's history for a packet
+offered before cycle ``r + 257``. An update that reaches U0 later trains
+entries of another history, which costs accuracy and nothing else.
 
 Reset
 -----

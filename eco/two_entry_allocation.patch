@@ -7,8 +7,9 @@ engine, the U4 allocation mask register and the tiles' U5 apply are
 unchanged. The document hunks also state, as the RTL already behaves, how
 the side-steal count treats a threshold change and a stalled steal cycle,
 that a lookup keeps the buffered word it matched at L1, and that the aging
-period counts updates. Apply with patch -p1 from the repository root, or
-make a patched copy with eco/apply.sh.
+period counts updates, and they give the throughput that make
+throughput-eco measures on this design. Apply with patch -p1 from the
+repository root, or make a patched copy with eco/apply.sh.
 
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
@@ -24,7 +25,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  71:21     reserved      zero
  ========  ============  =================================================
  
-@@ -152,7 +152,8 @@
+@@ -155,7 +155,8 @@
  ==========================================  ===================================================
  Lookup against a write still pending in     The lookup sees a word in the write buffer at its
  U3 to U5 or the write buffer                L1 cycle. A word written at the end of that cycle
@@ -213,6 +214,32 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Throughput and bounds
  ~~~~~~~~~~~~~~~~~~~~~
+@@ -293,7 +382,7 @@
+ blocks. An update whose side the lookups keep busy waits for a steal cycle,
+ in which the lookup in L1 reads no bank. The block therefore does not meet
+ one update in three cycles with every lookup reading its banks. The rates
+-below were measured by ``make throughput`` on the RTL at 8 and 12 tables,
++below were measured by ``make throughput-eco`` on the RTL at 8 and 12 tables,
+ seeds 1 to 20, with a lookup in every cycle and every slot conditional. In
+ the side-mix rows the addresses are random, half of the slots are
+ mispredicted, and each packet is offered for the oldest retired block within
+@@ -306,11 +395,11 @@
+ Workload                                       Cycles an update  Lookups in steal
+                                                                  cycles
+ =============================================  ================  ==================
+-Sides 50:50, a writing update every 3 cycles   3.00 (offered)    2.1% to 2.8%
+-70% of blocks on one side                      2.56 to 2.71      23.8% to 25.4%
+-80% on one side                                3.09 to 3.25      29.0% to 30.4%
+-90% on one side                                3.71 to 3.89      33.6% to 34.4%
+-100% on one side                               4.49 to 4.59      37.9% to 38.4%
++Sides 50:50, a writing update every 3 cycles   3.00 (offered)    2.2% to 2.8%
++70% of blocks on one side                      2.74 to 2.90      24.6% to 26.9%
++80% on one side                                3.38 to 3.53      30.0% to 31.5%
++90% on one side                                4.05 to 4.22      34.6% to 35.7%
++100% on one side                               4.88 to 4.95      38.7% to 39.3%
+ Trained loops of 1 to 8 blocks on one side     1.00 to 4.68      0% to 33.3%
+ =============================================  ================  ==================
+ 
 diff -ruN a/model/tage_model.sv b/model/tage_model.sv
 --- a/model/tage_model.sv
 +++ b/model/tage_model.sv

@@ -34,7 +34,7 @@ sources+=("$repo/model/tage_model.sv" "$repo/tb/fakeram_256x64.sv" "$sim/icg_mod
 # Narrow the run with THROUGHPUT_TABLES, THROUGHPUT_CASES or THROUGHPUT_SEEDS
 table_counts=${THROUGHPUT_TABLES:-"8 12"}
 cases=${THROUGHPUT_CASES:-"side70 side80 side90 side100 loop1 loop2 loop3 loop4 loop5 loop6 loop7 loop8 balanced"}
-seeds=${THROUGHPUT_SEEDS:-1}
+seeds=${THROUGHPUT_SEEDS:-"$(seq -s " " 1 20)"}
 
 # Build one bench for each table count
 declare -A built

@@ -65,8 +65,8 @@ are of the RTL at HEAD. Release 1.0's ECO is compared in the next table.
 | Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.1 ps worst (clock report and sign-off) | 41.0 ps |
 | Register skew | none stated | 107.3 ps at SS, mean insertion 368.4 ps (clock report) | 107.2 ps, mean insertion 372.2 ps |
 | Lookup latency | at most 6 cycles | 5 cycles in every bench run | 5 cycles |
-| Update throughput | one update in 3 cycles under full lookup load, at any mix of blocks on the two bank sides | **missed**: 4.51 to 4.56 cycles with every block on one side (`make throughput` at 225b9c5, 8 and 12 tables, seeds 1 to 5); 2.20 cycles in the bench workload (sign-off, r17 at 6095eb2) | **missed**: 4.90 to 4.94 cycles (`make throughput-eco` at 225b9c5); 2.17 in the bench workload (`make eco-bench`, CI at d6aa51b) |
-| Lookups with a tagged prediction | every lookup; updates take only the bank that the lookup leaves free | **missed**: 38.0% to 38.4% of lookups fall in steal cycles and report no tagged hit with every block on one side, 2.1% to 2.6% with the sides shared equally and a writing update every 3 cycles | **missed**: 38.9% to 39.2%, and 2.2% to 2.6% |
+| Update throughput | one update in 3 cycles under full lookup load, at any mix of blocks on the two bank sides | **missed**: 4.49 to 4.59 cycles with every block on one side (`make throughput` at d51543c, 8 and 12 tables, seeds 1 to 20); 2.20 cycles in the bench workload (sign-off, r17 at 6095eb2) | **missed**: 4.88 to 4.95 cycles (`make throughput-eco` at d51543c); 2.17 in the bench workload (`make eco-bench`, CI at d6aa51b) |
+| Lookups with a tagged prediction | every lookup; updates take only the bank that the lookup leaves free | **missed**: 37.9% to 38.4% of lookups fall in steal cycles and report no tagged hit with every block on one side, 2.1% to 2.8% with the sides shared equally, random addresses and a writing update offered every 3 cycles; the share depends on the mispredicted slots, the blocks' indices and the offer timing | **missed**: 38.7% to 39.3%, and 2.2% to 2.8% |
 | Size | about 48,000 cells | 51,168 cells (synthesis), 55,009 placed, 16 SRAMs at 8 tables | 50,940 (patched synthesis), 55,361 placed |
 | Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final | unchanged, 57.3% final (layout checker, r16) |
 | Vt mix | SLVT at most 25% of cells | 17.3% of 55,009 cells (layout checker) | 17.8% of 55,361 |
@@ -140,7 +140,7 @@ replaces or repeats a check of `signoff`.
 | `make eco-except`, `make eco-except-bad` | writes the removed and moved start cells into `signoff/tage_eco.toml` (`eco/frozen_except.py`); shows that check failing on a stale list (in `make ci`) |
 | `make views`, `make views-eco` | hand-off views of the original and the ECO database: GDS, abstract LEF, Liberty at the slow and the fast corner, netlist, SPEF, SDC for each mode (built, never committed) |
 | `make formal` | the proof that the surviving mutant is equivalent |
-| `make throughput`, `make throughput-eco` | the update rate and the share of lookups in steal cycles under full lookup load, at side mixes of 50% to 100%, trained loops of 1 to 8 blocks and balanced sides, at 8 and 12 tables (the second on the patched copy); both fail on the misses above and stay out of `make ci` |
+| `make throughput`, `make throughput-eco` | the update rate and the share of lookups in steal cycles under full lookup load, at side mixes of 50% to 100%, trained loops of 1 to 8 blocks and balanced sides, at 8 and 12 tables and seeds 1 to 20 (the second on the patched copy); both fail on the misses above and stay out of `make ci` |
 | `make pin-order` | regenerates `doc/pin_order.csv` from the final database |
 
 Each stage is redone when the content of its inputs changes. Runs use 8
@@ -265,13 +265,17 @@ Closed:
 Open:
 
 - Update throughput (`make throughput` fails, in `signoff/pending`): with
-  every block on one bank side an update takes 4.51 to 4.56 cycles (limit
-  3), and 38.0% to 38.4% of lookups fall in steal cycles and report no
-  tagged hit; with the sides shared equally 2.1% to 2.6% do. Trained loops
-  of 4 to 8 blocks reach up to 4.16 cycles. An update can read and drain
-  only where lookups leave its side free, and the side steal takes a
-  lookup's banks to bound that wait. Meeting both rates at every side mix
-  needs a change of the bank organisation, which was not made.
+  every block on one bank side an update takes 4.49 to 4.59 cycles (limit
+  3), and 37.9% to 38.4% of lookups fall in steal cycles and report no
+  tagged hit; with the sides shared equally 2.1% to 2.8% do. Trained loops
+  of 3 to 8 blocks have steal cycles at some seeds, and loops of 5 blocks
+  reach up to 4.68 cycles. These figures depend on the share of
+  mispredicted slots, the blocks' indices and the offer timing of each
+  workload (*Vulpecula-TAGE specification*, Throughput and bounds). An
+  update can read and drain only where lookups leave its side free, and
+  the side steal takes a lookup's banks to bound that wait. Meeting both
+  rates at every side mix needs a change of the bank organisation, which
+  was not made.
 - The new layout (runs/r17): the ECO has not been run on HEAD's original,
   and the original's sign-off ran across several commits, not in one
   `make signoff` from an empty build folder (see the top of this file).
