@@ -272,6 +272,19 @@ if {$phase eq "route"} {
     exit
 }
 
+# Nets of two or more pins without wires (with no global route either when
+# unguided is 1)
+proc ::eco::unwired_nets {unguided} {
+    set names {}
+    foreach net [[::flow::block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {$unguided && [llength [$net getGuides]]} continue
+        lappend names [$net getName]
+    }
+    return $names
+}
+
 # Detail phase: route the touched nets in detail, fill and connect
 if {$phase eq "detail"} {
     ::flow::load_db $work.grt.odb
@@ -295,8 +308,31 @@ if {$phase eq "detail"} {
         close $fh
     }
     dict set fig eco_nets_released $released
+    # The route phase's global route gave guides only to the nets that it
+    # found without wires, since the global router skips wired nets. A net
+    # released here would have no guide, and the router leaves such a net
+    # open without a marker (51 open nets in runs/r18, found by sign-off's
+    # LVS). With nets released, every net is routed globally again; the
+    # wires stay, so only the open nets get new guides.
+    if {$released > 0} {
+        foreach {layer adjustment} $::cfg::layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        if {[catch {global_route -congestion_report_file $work.congestion_detail.rpt} message]} {
+            ::flow::fail "global route of the released nets left overflow ($message)"
+        }
+    }
+    set unguided [::eco::unwired_nets 1]
+    if {[llength $unguided]} {
+        ::flow::fail "[llength $unguided] open nets have no global route, such as [lrange $unguided 0 4]"
+    }
     dict set fig eco_drc_markers [::eco::detailed_route $work]
     dict set fig eco_held_wires_put_back $::eco::wires_put_back
+    # Every net with two or more pins must now have wires
+    set open [::eco::unwired_nets 0]
+    if {[llength $open]} {
+        ::flow::fail "[llength $open] nets are left without wires after the detailed route, such as [lrange $open 0 4]"
+    }
     ::flow::fill_rows
     global_connect
     dict set fig supply_pins_connected [::eco::connect_supply_pins]
