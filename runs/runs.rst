@@ -247,6 +247,18 @@ detailed routing, which the runs from r07 on reached.
      - 0
      - 0 router markers, DRC and LVS pass
 
+   * - :doc:`r18_eco_on_derated_original`
+     - d51543c, 9110bc8, c6ed72a (release 1.2)
+     - the two-entry allocation ECO on r17's original: the first left 51 released nets open (sign-off's LVS), fixed in the detail phase; one M4 corner spacing routed again by the late fix; SIGNOFF PASS for ``tage_eco``; unchanged-path check fails (0.56 ps); throughput over 20 seeds; views of both databases
+     - 8
+     - ECO 55,166 (482 added, 89 resized, 174 removed)
+     - 8,004.2 (ECO, sign-off)
+     - +7.1 (sign-off)
+     - 0 (sign-off)
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+
 The cell counts leave out the SRAM macros. The placed count is the flow's
 ``logic_cells`` figure, without taps and fill.
 

@@ -10,18 +10,18 @@ tage,bench_update_interval_cycles_loop_one,3
 tage,bench_update_interval_cycles_loop_three,1.68
 tage,bench_update_interval_cycles_same_side,2.16
 tage,bench_update_interval_cycles_sequential,1.42
-tage,cell_area_um2,7995.61
+tage,cell_area_um2,7975.11
 tage,core_area_um2,33802.3
 tage,die_area_um2,35444.6
 tage,excepted_endpoints,0
 tage,exceptions,4
-tage,hold_slack_ns,0.001072
+tage,hold_slack_ns,0.000773
 tage,period_ns,1.176
-tage,power_mw,65.6643
-tage,setup_slack_ns,0.004043
+tage,power_mw,65.5568
+tage,setup_slack_ns,0.011384
 tage,synth_cells,51168
 tage,timed_endpoints,34048
-tage,wire_length_um,462323
+tage,wire_length_um,461625
 tage_eco,bench_lookup_latency_cycles,5
 tage_eco,bench_stolen_lookups,246
 tage_eco,bench_stolen_lookups_loop_one,28
@@ -33,16 +33,16 @@ tage_eco,bench_update_interval_cycles_loop_one,3
 tage_eco,bench_update_interval_cycles_loop_three,1.84
 tage_eco,bench_update_interval_cycles_same_side,2.16
 tage_eco,bench_update_interval_cycles_sequential,1.58
-tage_eco,cell_area_um2,8031.35
+tage_eco,cell_area_um2,8004.19
 tage_eco,core_area_um2,33802.3
 tage_eco,die_area_um2,35444.6
-tage_eco,eco_changed_pct,1.92332
+tage_eco,eco_changed_pct,1.04087
 tage_eco,excepted_endpoints,0
 tage_eco,exceptions,4
-tage_eco,hold_slack_ns,0.000678
+tage_eco,hold_slack_ns,0.001138
 tage_eco,period_ns,1.176
-tage_eco,power_mw,66.1596
-tage_eco,setup_slack_ns,0.003961
+tage_eco,power_mw,66.026
+tage_eco,setup_slack_ns,0.007122
 tage_eco,synth_cells,50940
 tage_eco,timed_endpoints,34048
-tage_eco,wire_length_um,473050
+tage_eco,wire_length_um,473038

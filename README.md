@@ -8,106 +8,97 @@ blocks, allocating on a mispredict (up to two entries in the ECO database). Each
 SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
-The constraints now derate the SRAM's setup and hold checks by 10%, as the
-specification (Timing budgets) states, so both databases must be laid out
-and signed off again. At HEAD the original is signed off and the ECO is
-not yet built, so no release is declared there (runs/r17):
+Release 1.2 is commit c6ed72a. Its constraints derate the SRAM's setup
+and hold checks by 10%, as the specification (Timing budgets) states, and
+the sign-off command gives SIGNOFF PASS for both databases, with the
+project's own checks passing on each:
 
-- The original was laid out again from an empty build folder at 5167794.
-  Sign-off failed it on one item, 20 flop clock pins at 80.3 ps of slew at
-  the typical corner (limit 60 ps), all on one clock gate that the clock
-  tree stage had left without buffers.
-- The repair stage now resizes such gates to `ICGx4` in its ECO round
-  (12c237f). Sign-off of that database passed the clock slew but failed
-  LVS, routing and DRC on two spots: a held wire over the M2 inside of the
-  resized gate, and one M3 corner spacing between a held net and a new one
-  that the router did not report.
-- Since 4e8fee5 the round also routes again the nets whose wires cross a
-  new or widened cell, and since 6095eb2 a late fix stage routes again the
-  two nets of the corner spacing (`make route-fix`). The sign-off command
-  then gives SIGNOFF PASS for the original (27 passed; setup +11.4 ps at
-  SS, hold +0.8 ps at FF, clock slew 53.4 ps at TT, port registers 41.5 ps
-  from the mean, IR drop 2.08%, 65.6 mW), and the layout checker, the
-  clock report, the scan shift simulation and the four-state reset
-  simulation pass on it. That sign-off ran in a second clone at 6095eb2
-  whose stages up to the route came by content hash from the build at
-  5167794, not in one `make signoff` from an empty folder.
-- The two-entry allocation ECO has not been run on the new original, so
-  `tage_eco` has no database and no sign-off at HEAD.
+- `tage`, the original (runs/r17): laid out from an empty build folder at
+  5167794 and closed by three scripted stages on the routed database
+  (12c237f, 4e8fee5, 6095eb2); signed off at 6095eb2, 27 passed. No input
+  of its stages has changed since.
+- `tage_eco`, the two-entry allocation ECO on that original (runs/r18):
+  signed off at c6ed72a, 28 passed, `eco_changed_pct` 1.0409. Its first
+  run left 51 released nets open, which sign-off's LVS found; since
+  9110bc8 the ECO's detail phase routes them globally and fails on any
+  net left open. One M4 corner spacing that the router did not report is
+  routed again by the ECO's late fix (c6ed72a).
 
-Release 1.1 is commit fefe5fc and the last one signed off, under the
-earlier constraints, whose SRAM checks carried no derate. At that commit
-one `make signoff`, run in a fresh clone whose build folder started empty
-(run r16), gives SIGNOFF PASS for the original design `tage` and for its
-two-entry allocation ECO `tage_eco` (`eco_changed_pct` 1.9233), with the
-project's own checks passing on both, and fails `make eco-paths` alone (14
-of the 30 worst unchanged paths moved by up to 2.36 ps). Release 1.0 is
-commit 23c94d6 (run r13), whose ECO routed every net again.
+Both sign-offs ran in one clone at the commits named, with every earlier
+stage kept by its content hash, not in one `make signoff` from an empty
+build folder. `make eco-paths`, which `make signoff` also runs, fails as
+it did on release 1.1: 11 of the 30 worst unchanged paths moved by more
+than 0.1 ps, at most 0.56 ps, so `make signoff-eco` exits with an error
+(listed under Open).
+
+Release 1.1 is commit fefe5fc, signed off under the earlier constraints,
+whose SRAM checks carried no derate (run r16), and release 1.0 is commit
+23c94d6 (run r13), whose ECO routed every net again.
 
 ![Placed cells of the original of run r17, after the repair stage's gate resize](runs/placed_tage_r17.png)
+
+![Placed cells of the r18 ECO, its 482 added and 89 resized cells marked](runs/placed_tage_eco_r18.png)
 
 
 ## Targets
 
-The layout figures are release 1.1's, from the sign-off command under the
-constraints of that release, whose SRAM checks carried no derate; those of
-HEAD's layout are in runs/r17. The original's are from run r13 and equal
-run r16's, whose final database is byte-identical; the ECO's are from run
-r16 on a database byte-identical to run r15's. The update throughput rows
-are of the RTL at HEAD. Release 1.0's ECO is compared in the next table.
+The layout figures are release 1.2's, from the sign-off command unless a
+row names the project's own script: the original's from run r17 at
+6095eb2, the ECO's from run r18 at c6ed72a. The update throughput rows are
+of the RTL at HEAD. Release 1.1's ECO is compared in the next table.
 
 | Target | Limit | Original (`tage`) | ECO (`tage_eco`) |
 |---|---|---|---|
-| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +4.0 ps at SS, +121.6 ps at FF (`rst_n` to `upd_ready`; +410.9 ps to registers and clock gates), TNS 0 (both modes, extracted) | +4.0 ps at SS (`u_engine.steal` to table 3's valid gate), +408.9 ps at FF to registers and clock gates (+121.6 ps `rst_n` to `upd_ready`), TNS 0 |
-| Hold | 8 ps uncertainty | WNS +1.1 ps at FF (+1.4 ps in shift), +3.9 ps at SS, TNS 0 | +0.7 ps at FF (`scan_in[9]` to a scan input, both modes), +4.1 ps at SS, TNS 0 |
-| Slew and capacitance | Liberty limits (320 ps) | no pin over | no pin over |
+| Clock | 1.176 ns at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +11.4 ps at SS (`l0_addr[3]` to table 1's valid gate), +121.8 ps at FF (`rst_n` to `upd_ready`; +423.1 ps to registers and clock gates), TNS 0 (both modes, extracted) | +7.1 ps at SS (`g_table[5].u_tile.result_hit[0]` to `u_engine.u5_allocate[8]`), +121.8 ps at FF (+422.7 ps to registers and clock gates), TNS 0 |
+| Hold | 8 ps uncertainty | WNS +0.8 ps at FF (both modes), +2.7 ps at SS, TNS 0 | +1.1 ps at FF (`u_engine.u2_slots[10]` to `u_engine.u3_slots[10]`, both modes), +1.9 ps at SS, TNS 0 |
+| Slew and capacitance | Liberty limits (320 ps) | no pin over (worst 254.8 ps at SS) | no pin over (worst 312.9 ps at SS) |
 | Port buffers | a buffer at every switching port | every port | every port |
-| Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.1 ps worst (clock report and sign-off) | 41.0 ps |
-| Register skew | none stated | 107.3 ps at SS, mean insertion 368.4 ps (clock report) | 107.2 ps, mean insertion 372.2 ps |
+| Port-register clock arrival | within 58.8 ps of the mean at every corner | 41.5 ps worst (clock report and sign-off) | 41.6 ps |
+| Register skew | none stated | 104.5 ps at SS (sign-off), mean register arrival 337.2 ps (clock report) | 105.0 ps, mean arrival 337.6 ps |
 | Lookup latency | at most 6 cycles | 5 cycles in every bench run | 5 cycles |
-| Update throughput | one update in 3 cycles under full lookup load, at any mix of blocks on the two bank sides | **missed**: 4.49 to 4.59 cycles with every block on one side (`make throughput` at d51543c, 8 and 12 tables, seeds 1 to 20); 2.20 cycles in the bench workload (sign-off, r17 at 6095eb2) | **missed**: 4.88 to 4.95 cycles (`make throughput-eco` at d51543c); 2.17 in the bench workload (`make eco-bench`, CI at d6aa51b) |
+| Update throughput | one update in 3 cycles under full lookup load, at any mix of blocks on the two bank sides | **missed**: 4.49 to 4.59 cycles with every block on one side (`make throughput` at d51543c, 8 and 12 tables, seeds 1 to 20); 2.20 cycles in the bench workload (sign-off, r17 at 6095eb2) | **missed**: 4.88 to 4.95 cycles (`make throughput-eco` at d51543c); 2.17 in the bench workload (sign-off, r18 at c6ed72a) |
 | Lookups with a tagged prediction | every lookup; updates take only the bank that the lookup leaves free | **missed**: 37.9% to 38.4% of lookups fall in steal cycles and report no tagged hit with every block on one side, 2.1% to 2.8% with the sides shared equally, random addresses and a writing update offered every 3 cycles; the share depends on the mispredicted slots, the blocks' indices and the offer timing | **missed**: 38.7% to 39.3%, and 2.2% to 2.8% |
-| Size | about 48,000 cells | 51,168 cells (synthesis), 55,009 placed, 16 SRAMs at 8 tables | 50,940 (patched synthesis), 55,361 placed |
-| Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final | unchanged, 57.3% final (layout checker, r16) |
-| Vt mix | SLVT at most 25% of cells | 17.3% of 55,009 cells (layout checker) | 17.8% of 55,361 |
+| Size | about 48,000 cells | 51,168 cells (synthesis), 54,858 placed, 16 SRAMs at 8 tables | 50,940 (patched synthesis), 55,166 placed |
+| Outline | 1.5:1, long side north, 53% starting utilization | 231.12 x 153.36 um (35,444.6 um2), 53.3% at the start, 57.2% final (layout checker) | unchanged, 57.3% final |
+| Vt mix | SLVT at most 25% of cells | 17.4% of 54,858 cells (layout checker) | 17.6% of 55,166 |
 | Scan | full scan, at most 400 flops a chain | 32 chains of 252 to 253 flops, all 32 shifted in simulation | the same, all 32 shifted |
 | Pins | wide ports on the north edge in the fetch unit's order | 184 pins in order on M5, 68 on the west edge on M4 | unchanged (sign-off's frozen check) |
-| Layers | M1 to M7 for signals | 55,492 wired nets at or below M7, no overflow, no router marker | 55,844 wired nets, no router marker; 55,105 untouched nets keep their wires, 38 released (wire check) |
+| Layers | M1 to M7 for signals | 55,339 wired nets at or below M7, no overflow, no router marker | 55,647 wired nets, no router marker; 54,943 untouched nets keep their wires, 51 released (wire check) |
 | DRC and LVS | the flow's deck, pins traced | both pass | both pass |
 | Static IR drop | 2.5% per rail, bump-fed, 1.5 mW per SRAM | 2.08% worst rail (14.6 mV) | 2.09% (14.6 mV) |
-| Power | none stated | 65.7 mW at TT | 66.2 mW |
+| Power | none stated | 65.6 mW at TT | 66.0 mW |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches | 98.2%, 96.4% (patched copy) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent (tests/formal) | 29 of 30, 20 of 20 |
-| ECO size | at most 3% of instances added or resized | | 526 added, 532 resized, 174 removed: 1.92% of 55,009 (goal `eco_changed_pct`) |
+| ECO size | at most 3% of instances added or resized | | 482 added, 89 resized, 174 removed: 1.04% (goal `eco_changed_pct`) |
 
 The SRAM timing rests on the macro's typical-only view with a 10% derate,
 so every path through an SRAM is an estimate. The worst setup path at FF is
-`rst_n` to `upd_ready`, the block's one port-to-port path, at +121.6 ps in
-both the flow's final stage and sign-off (`setup_slack_func_FF_ns`).
-Sign-off lists it under `output_setup/func/FF`; its `setup/func/FF` item,
-+410.9 ps, counts paths to registers, clock gates and SRAMs only. Earlier
-records gave +410.9 ps as the FF setup WNS (runs/r14).
+`rst_n` to `upd_ready`, the block's one port-to-port path, at +121.8 ps in
+both the flow's final stage and sign-off. Sign-off lists it under
+`output_setup/func/FF`; its `setup/func/FF` item, +423.1 ps on the
+original, counts paths to registers, clock gates and SRAMs only.
 
-### Release 1.1's ECO against release 1.0's
+### Release 1.2's ECO against release 1.1's
 
 Figures from the sign-off command (release 1.1: the ECO database of runs
-r15 and r16, byte-identical; recorded in `runs/signoff.csv`), unless a
-row names the project's own script. `make views-eco` built all nine views
-of that database in run r15 and read them back.
+r15 and r16, byte-identical; release 1.2: run r18; both recorded in
+`runs/signoff.csv` at their release), unless a row names the project's own
+script. `make views-eco` built all nine views of each database (r15,
+r18) and read them back.
 
-| Item | Release 1.0's ECO (r13) | Release 1.1's ECO (r15, r16) |
+| Item | Release 1.1's ECO (r15, r16) | Release 1.2's ECO (r18) |
 |---|---|---|
-| Setup WNS, SS | +6.2 ps, TNS 0 | +4.0 ps (`u_engine.steal` to table 3's valid gate), TNS 0 |
-| Setup WNS, FF | +410.3 ps to registers and clock gates | +408.9 ps to registers and clock gates, +121.6 ps `rst_n` to `upd_ready` |
-| Hold WNS | +1.2 ps at FF, +3.0 ps at SS | +0.7 ps at FF (`scan_in[9]` to a scan input, both modes), +4.1 ps at SS |
-| Cells | 468 added, 129 resized, 182 removed | 526 added, 532 resized, 174 removed; 1.92% added or resized (`eco_changed_pct`) |
-| Nets | all 55,778 routed again | 915 touched (215 routed again, 526 new, 174 removed), 38 untouched nets released for the router, 55,105 kept (`eco/wire_check.py`) |
-| Repair | 138 swaps | 653 swaps (523 outside the route phase's open cells), 12 cells added |
-| Router markers, DRC, LVS | 0, pass, pass | 0, pass, pass |
-| IR drop, power | 2.09%, 66.1 mW | 2.09%, 66.2 mW |
-| Register skew, port-register arrival (clock report) | 113.0 ps, 40.0 ps | 107.2 ps (mean insertion 372.2 ps), 41.0 ps |
-| Unchanged paths (`make eco-paths`) | 29 of 30 moved (every wire laid again) | 14 of 30 moved by more than 0.1 ps (at most 2.36 ps): new wires beside kept clock tree nets, `clknet_0_clk_root` +3.65 fF of 7.42 fF (runs/r16); 0.72 ps at most with the tree rule's spacing kept (ccc4388, not released) |
-| ECO route time | 89 min for the detailed route of r12's first ECO alone, at 8 threads, all nets routed again | 47 min at 12 threads in r15 (edit, route and three detailed-route attempts), 52 min in r16 beside other runs; repair 28 min, late fix 1.5 min |
+| Setup WNS, SS | +4.0 ps (`u_engine.steal` to table 3's valid gate), TNS 0 | +7.1 ps (`g_table[5].u_tile.result_hit[0]` to `u_engine.u5_allocate[8]`), TNS 0 |
+| Setup WNS, FF | +408.9 ps to registers and clock gates, +121.6 ps `rst_n` to `upd_ready` | +422.7 ps to registers and clock gates, +121.8 ps `rst_n` to `upd_ready` |
+| Hold WNS | +0.7 ps at FF (`scan_in[9]` to a scan input, both modes), +4.1 ps at SS | +1.1 ps at FF (`u_engine.u2_slots[10]` to `u_engine.u3_slots[10]`, both modes), +1.9 ps at SS |
+| Cells | 526 added, 532 resized, 174 removed; 1.92% added or resized (`eco_changed_pct`) | 482 added, 89 resized, 174 removed; 1.04% (`eco_changed_pct`) |
+| Nets | 915 touched (215 routed again, 526 new, 174 removed), 38 untouched nets released for the router, 55,105 kept (`eco/wire_check.py`) | 867 touched (211 routed again, 482 new, 174 removed), 51 untouched nets released (50 by the detail attempts, the late fix's pair, one of them touched), 54,943 kept |
+| Repair | 653 swaps (523 outside the route phase's open cells), 12 cells added | 177 swaps (84 outside the route phase's open cells), no cell added |
+| Router markers, DRC, LVS | 0, pass, pass | 0 (one M4 corner spacing found by sign-off's routing check, routed again by the late fix), pass, pass |
+| IR drop, power | 2.09%, 66.2 mW | 2.09%, 66.0 mW |
+| Register skew, port-register arrival | 107.2 ps (mean insertion 372.2 ps), 41.0 ps (clock report) | 105.0 ps (sign-off), 41.6 ps (clock report) |
+| Unchanged paths (`make eco-paths`) | 14 of 30 moved by more than 0.1 ps (at most 2.36 ps): new wires beside kept clock tree nets, `clknet_0_clk_root` +3.65 fF of 7.42 fF (runs/r16) | 11 of 30 moved by more than 0.1 ps, at most 0.56 ps, all on their own routes (the tree rule's spacing kept since ccc4388) |
+| ECO route time | 47 min at 12 threads in r15 (edit, route and three detailed-route attempts), 52 min in r16 beside other runs; repair 28 min, late fix 1.5 min | 64 min at 12 threads (edit, route, three detailed-route attempts of 31, 15 and 12 min); repair 22 min, late fix 2.5 min |
 
 ![Placed cells of the r15 ECO, its 526 added and 532 resized cells marked](runs/placed_tage_eco_r15.png)
 
@@ -215,8 +206,9 @@ Closed:
   parasitics, every net routed again from the guides to no router marker,
   and two passes of the route stage's threshold-voltage repair.
 - Hand-off views: `make views` built all nine views of the original in
-  run r12 and `make views-eco` those of the signed-off ECO database in run
-  r13, and each read the LEF and both Liberty models back.
+  runs r12 and r18 (r17's database) and `make views-eco` those of the
+  signed-off ECO database in runs r13 and r18, and each read the LEF and
+  both Liberty models back.
 - The causes of the failed incremental route. A fresh session took the
   clock nets' pin vias, laid under the default rule, for vias of the
   wider clock rule and read 1,193 spacing markers to the rails (runs/r14).
@@ -261,6 +253,13 @@ Closed:
   within the 72,000 that it allows.
 - The update rate under full lookup load is measured at every side mix
   (`make throughput`, `make throughput-eco`) and listed as missed below.
+- Release 1.2 (runs r17 and r18): both databases laid out again under
+  the derate and signed off (SIGNOFF PASS, 27 and 28 passed), with the
+  layout checker (9 of 9), the clock report, the scan shift simulation
+  (32 of 32 chains), the four-state reset simulation and the null ECO
+  passing. The ECO's detail phase now gives released nets a global route
+  and fails on any net left open (9110bc8), which sign-off's LVS had
+  found on the first ECO of this original (51 open nets, runs/r18).
 
 Open:
 
@@ -276,12 +275,12 @@ Open:
   the side steal takes a lookup's banks to bound that wait. Meeting both
   rates at every side mix needs a change of the bank organisation, which
   was not made.
-- The new layout (runs/r17): the ECO has not been run on HEAD's original,
-  and the original's sign-off ran across several commits, not in one
-  `make signoff` from an empty build folder (see the top of this file).
-  The clock-tree stage still removes the buffers below a gate without a
-  slew check; the repair stage resizes such a gate after routing.
-  `flow/drc_fix_nets.txt` names the nets of one route of the original.
+- Release 1.2 was signed off across several commits in one clone, with
+  stages kept by their content hash, not in one `make signoff` from an
+  empty build folder (see the top of this file). The clock-tree stage
+  still removes the buffers below a gate without a slew check; the repair
+  stage resizes such a gate after routing. `flow/drc_fix_nets.txt` and
+  `eco/drc_fix_nets.txt` name the nets of one route each.
 - The ECO round of the repair stage adds buffers for slew that
   `repair_design` reads under wire-load models, since the round gives it
   no estimated parasitics (10 in r17's original).
@@ -291,8 +290,10 @@ Open:
   packet that is not taken within 174 cycles of its offer, a bound tighter
   than the specification's 184 cycles to U0.
 
-- Unchanged paths (`make eco-paths`, fails): in release 1.1, 14 of the
-  30 worst unchanged paths moved by more than 0.1 ps, at most 2.36 ps.
+- Unchanged paths (`make eco-paths`, fails): in release 1.2, 11 of the
+  30 worst unchanged paths moved by more than 0.1 ps, at most 0.56 ps
+  (runs/r18; their nets were not read). In release 1.1, 14 moved, at most
+  2.36 ps.
   Their cells and wires are the original's; every net on them that
   changed is a clock tree net, to which new wires add coupling
   (`clknet_0_clk_root` +3.65 fF of 7.42 fF). With the rule's spacing kept
@@ -303,22 +304,24 @@ Open:
   signoff-eco` and `make signoff` exit with an error.
 - The detailed router leaves one corner-spacing marker between a new wire
   and a held one that only sign-off's routing check finds (M3 in r15, M4
-  in r16, M3 in r17's repair round on the original). `eco/drc_fix_nets.txt`
-  names the nets of one route, so a change that moves the ECO's route
-  needs a sign-off run to name the next pair. It names none at HEAD; the
-  pair of r15's route is in it at fefe5fc and that of r16's at e695657.
-  The original has no such late fix.
+  in r16, M3 in r17's repair round on the original, M4 in r18).
+  `eco/drc_fix_nets.txt` and `flow/drc_fix_nets.txt` name the nets of one
+  route each, so a change that moves a route needs a sign-off run to name
+  the next pair. The ECO's list names r18's pair; that of r15's route is
+  in it at fefe5fc and that of r16's at e695657.
 - The route phase's global-route estimate read the ECO's new buffer chain
   at `u_engine.enable_mask[7]` about 100 ps faster than the extraction
   (-10.9 ps against -113.0 ps at SS). The repair closed it with 653
   threshold-voltage swaps, 523 of them outside the route phase's open
   cells, so repair did not stay in the changed cones and the cells beside
-  them. The cause of the estimate's gap was not found.
+  them. In r18 the route phase read -1.2 ps and the extraction -141.2 ps
+  on 39 endpoints, closed by 177 swaps, 84 outside those cells; those
+  paths were not read. The cause of the estimate's gap was not found.
 - Left from reading the r15 change: `eco/drc_fix.tcl` repeats the first
   steps of `::eco::open_route`.
 - The first detailed-route attempt runs its full 20 passes although its
   count never fell below 42 after the twelfth (about 12 of its 25 min).
-- Register skew is 107.3 ps at SS (107.2 ps on the r15 ECO); the tree changes
+- Register skew is 104.5 ps at SS (105.0 ps on the r18 ECO); the tree changes
   estimated in runs/r10_review were not built.
 - The per-layer global-route adjustments did not shorten detailed routing
   and should go back to a flat 0.25 (runs/r11). The route stage
