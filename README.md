@@ -8,8 +8,9 @@ blocks, allocating on a mispredict (up to two entries in the ECO database). Each
 SRAM banks. The block is built flat from SystemVerilog to layout in ASAP7 at
 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
-Release 1.2 is commit c6ed72a. Its constraints derate the SRAM's setup
-and hold checks by 10%, as the specification (Timing budgets) states, and
+Release 1.2 is commit c6ed72a; the commits after it change documents and
+run records only. Its constraints derate the SRAM's setup and hold checks
+by 10%, as the *Vulpecula-TAGE specification* (Timing budgets) states, and
 the sign-off command gives SIGNOFF PASS for both databases, with the
 project's own checks passing on each:
 
@@ -123,7 +124,7 @@ replaces or repeats a check of `signoff`.
 | `make signoff` | `make signoff-original` (the sign-off command on the final layout, then the layout checker, the clock report, the scan shift simulation and the four-state reset simulation), then `make signoff-eco` (the same on the ECO database, in the patched copy) |
 | `make scan-sim`, `make xcheck`, `make clock-report` | the project's own checks, each with a `-bad` target that shows it failing on its case |
 | `make eco-bench` | the ECO's patches applied to a copy, and the sign-off command's bench, coverage and mutants run on it (also in `make ci`) |
-| `make eco-synth`, `make eco`, `make eco-repair`, `make eco-fix`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database; then, in a second session, setup, slew and hold repaired on placement and global-route parasitics with every cell and net outside the cones and their neighbours held, and only the touched nets' wires destroyed; in a third session those nets routed in detail with every other wire held as fixed special wiring and put back after. Where the router leaves markers on held wires, those nets are released (their wires destroyed) and the third session runs again, at most four times. `eco-repair` runs the route stage's threshold-voltage repair on the cells of the failing paths until a pass changes nothing; `eco-fix` routes again the nets listed in `eco/drc_fix_nets.txt` (named by sign-off's routing check); `eco-final` streams the result, checks the 3% bound, the except list and, by `eco/wire_check.py`, that no untouched net's wires changed but the released ones |
+| `make eco-synth`, `make eco`, `make eco-repair`, `make eco-fix`, `make eco-final` | the ECO on the routed database: the patched copy synthesized, the changed cones copied into the database; then, in a second session, setup, slew and hold repaired on placement and global-route parasitics with every cell and net outside the cones and their neighbours held, and only the touched nets' wires destroyed; in a third session those nets routed in detail with every other wire held as fixed special wiring and put back after. Where the router leaves markers on held wires, those nets are released (their wires destroyed, then routed globally) and the third session runs again, at most four times; it fails when a net is left without wires. `eco-repair` runs the route stage's threshold-voltage repair on the cells of the failing paths until a pass changes nothing; `eco-fix` routes again the nets listed in `eco/drc_fix_nets.txt` (named by sign-off's routing check); `eco-final` streams the result, checks the 3% bound, the except list and, by `eco/wire_check.py`, that no untouched net's wires changed but the released ones |
 | `make eco-null` | the routed original taken up in a fresh session with nothing changed: every net routed globally, every wire held and released again; it must leave every wire unchanged |
 | `make eco-paths` | the ten worst paths of each check that pass through no changed cell or touched net, timed on the original and on the ECO; each must keep its slack to 0.1 ps |
 | `make eco-wires-bad`, `make eco-paths-bad` | the wire check and the path compare seen failing on their cases under `tests/cases/eco/` (in `make ci`) |
