@@ -74,7 +74,10 @@ releases nets (the wires stay, so only the open nets get guides), fails
 when an open net has no guide, and fails when any net of two or more pins
 is left without wires after the detailed route. That last test, run on the
 failed database, named exactly the 51 released nets, and none on the
-original's final database.
+original's final database. The guide test, run on the route phase's
+database with the 50 nets of the second run's release list stripped of
+their wires and no new global route, named those 50 nets, and none before
+they were stripped.
 
 Second ECO
 ----------
