@@ -291,7 +291,7 @@ Open:
   packet that is not taken within 174 cycles of its offer, a bound tighter
   than the specification's 184 cycles to U0.
 
-- Unchanged paths (`make eco-paths`, fails): in release 1.2, 11 of the
+- Unchanged paths (`make eco-paths` fails; in `signoff/pending`): in release 1.2, 11 of the
   30 worst unchanged paths moved by more than 0.1 ps, at most 0.56 ps
   (runs/r18; their nets were not read). In release 1.1, 14 moved, at most
   2.36 ps.
